@@ -17,6 +17,7 @@ module event_packer #(
     input  logic [15:0]      event_incomplete,
     input  logic [15:0]      event_missing,
     input  logic [15:0]      event_dropped,
+    input  logic [15:0]      event_truncated,
     input  logic             event_resync,
 
     // Plane records from the tree encoders
@@ -122,10 +123,12 @@ module event_packer #(
 
     logic        record_valid;
     logic        record_ready;
-    logic [47:0] record_header;
-    logic [11:0] record_words;
+    logic [48:0] record_header;
+    logic [12:0] record_words;
     logic        record_resync;
     logic        record_long;
+    logic        record_fits;
+    logic [9:0]  mep_room;
     logic        long_active;
     logic        long_resync;
 
@@ -140,6 +143,7 @@ module event_packer #(
         .event_incomplete (event_incomplete),
         .event_missing    (event_missing),
         .event_dropped    (event_dropped),
+        .event_truncated  (event_truncated),
         .event_resync     (event_resync),
         .rec_valid        (rec_valid),
         .rec_ready        (rec_ready),
@@ -147,6 +151,7 @@ module event_packer #(
         .rec_bytes        (rec_bytes),
         .rec_last         (rec_last),
         .capacity         (capacity),
+        .mep_room         (mep_room),
         .ring_write       (ring_write),
         .ring_waddr       (ring_waddr),
         .ring_wdata       (ring_wdata),
@@ -158,6 +163,7 @@ module event_packer #(
         .record_words     (record_words),
         .record_resync    (record_resync),
         .record_long      (record_long),
+        .record_fits      (record_fits),
         .long_active      (long_active),
         .long_resync      (long_resync),
         .count_long       (count_long),
@@ -210,6 +216,8 @@ module event_packer #(
         .record_words  (record_words),
         .record_resync (record_resync),
         .record_long   (record_long),
+        .record_fits   (record_fits),
+        .mep_room      (mep_room),
         .long_active   (long_active),
         .long_resync   (long_resync),
         .ring_read     (ring_read),

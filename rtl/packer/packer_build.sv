@@ -14,10 +14,12 @@ module packer_build (
     // Finished records
     input  logic             record_valid,
     output logic             record_ready,
-    input  logic [47:0]      record_header,
-    input  logic [11:0]      record_words,
+    input  logic [48:0]      record_header,
+    input  logic [12:0]      record_words,
     input  logic             record_resync,
     input  logic             record_long,
+    input  logic             record_fits,
+    output logic [9:0]       mep_room,
 
     // Record in progress that is already too long for a MEP
     input  logic             long_active,
@@ -54,12 +56,11 @@ module packer_build (
     output logic [3:0][12:0] bank_free
 );
 
-    typedef enum logic [2:0] {
+    typedef enum logic [1:0] {
         IDLE,
         OPEN,
         RECORD,
-        LONG,
-        PARTS
+        LONG
     } state_t;
 
     localparam logic [3:0] FLAG_RESYNC    = 4'b0001;
@@ -72,37 +73,55 @@ module packer_build (
     logic        filled;
     logic [1:0]  host;
     logic [1:0]  last_host;
-    logic [10:0] mep_words;
-    logic [11:0] space;
+    logic [9:0]  mep_words;
+    logic [9:0]  space;
     logic [9:0]  mep_count;
     logic [39:0] first_id;
     logic [15:0] age;
     logic        aged;
     logic [11:0] pointer;
+    logic [11:0] pointer_next;
     logic [10:0] tail;
-    logic [11:0] left;
-    logic [11:0] long_addr;
-    logic [11:0] long_count;
-    logic [11:0] parts_left;
-    logic        part_first;
+    logic [10:0] tail_next;
+    logic [9:0]  left;
 
     logic [3:0][11:0] bank_pointer;
     logic [3:0]       room;
+
+    // A long record: the header slot, the words issued so far with that
+    // slot, the record length once the stage has closed it, and the words
+    // already pushed as parts
+    logic [11:0] long_addr;
+    logic [12:0] issued;
+    logic [12:0] total;
+    logic        patched;
+    logic [12:0] copy_left;
+    logic        copied;
+    logic [12:0] pushed;
+    logic [12:0] part_end;
+    logic        part_first;
 
     // =========================================================================
     // Decisions
     // =========================================================================
 
-    logic fits;
     logic ring_ready;
     logic bank_ready;
-    logic long_end;
-    logic more_parts;
 
-    assign fits       = record_words <= space || !filled;
-    assign ring_ready = tail != ring_head;
-    assign long_end   = record_valid && long_count == record_words;
-    assign more_parts = parts_left > 12'(capacity);
+    // The stage only ever adds words, so two words in the ring, or one that
+    // was not read, leave at least one in the next cycle, and the test can
+    // be registered.
+    logic [10:0] ring_count;
+
+    assign ring_count = ring_head - tail;
+    assign mep_room   = space;
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n)
+            ring_ready <= 1'b0;
+        else
+            ring_ready <= ring_count[10:1] != '0 || ring_count[0] && !ring_read;
+    end
 
     // -------------------------------------------------------------------------
     // Host choice
@@ -113,11 +132,14 @@ module packer_build (
     logic [1:0] next_host;
     logic       chosen;
     logic [1:0] choice;
+    logic [11:0] choice_pointer;
+    logic [11:0] choice_next;
 
     assign candidate = host_usable & queue_room & room;
 
-    // Round robin, starting after the host of the last MEP. The pick is
-    // registered, so a MEP opens one cycle after it is known.
+    // Round robin, starting after the host of the last MEP. The pick and the
+    // bank pointer it selects are registered, so a MEP opens two cycles
+    // after its host is known.
     always_comb begin
         found     = 1'b0;
         next_host = last_host;
@@ -129,12 +151,20 @@ module packer_build (
         end
     end
 
+    logic picked;
+
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
+            picked <= 1'b0;
             chosen <= 1'b0;
-        else
-            chosen <= found && state == OPEN && !chosen;
-        choice <= next_host;
+        end else begin
+            picked <= found && state == OPEN && !picked && !chosen;
+            chosen <= picked;
+        end
+        if (!picked)
+            choice <= next_host;
+        choice_pointer <= bank_pointer[choice];
+        choice_next    <= bank_pointer[choice] + 12'd1;
     end
 
     // -------------------------------------------------------------------------
@@ -165,28 +195,58 @@ module packer_build (
                     close      = filled;
                     start_long = open && !filled;
                     to_open    = !open;
-                end else if (open && fits) begin
-                    start_record = 1'b1;
+                end else if (!filled) begin
+                    start_record = open;
+                    to_open      = !open;
                 end else begin
-                    close   = open;
-                    to_open = !open;
+                    start_record = record_fits;
+                    close        = !record_fits;
                 end
             end
         end
     end
 
     // -------------------------------------------------------------------------
+    // Long record
+    // -------------------------------------------------------------------------
+
+    // Before the stage has closed the record, every word in the ring belongs
+    // to it while it is still being taken. Once it is closed, its header is
+    // written into the slot kept for it, and each part is pushed as soon as
+    // its last word has been issued, so a record longer than the free bank
+    // space goes out part by part while the rest waits in the ring.
+    logic        patch;
+    logic        long_more;
+    logic        last_part;
+    logic [12:0] part_words;
+    logic        part_ready;
+    logic        part_push;
+
+    assign patch      = state == LONG && record_valid && !patched;
+    assign long_more  = patched ? !copied : long_active;
+    assign last_part  = total <= part_end;
+    assign part_words = last_part ? total - pushed : 13'(capacity);
+    assign part_push  = part_ready && queue_room[host] && !push_valid;
+
+    // The part test is registered. It only grows stale by words issued
+    // since, except after a push, which is why no part is pushed in the
+    // cycle after another.
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n)
+            part_ready <= 1'b0;
+        else
+            part_ready <= state == LONG && patched && (last_part ? issued == total : issued >= part_end);
+    end
+
+    // -------------------------------------------------------------------------
     // Word issue
     // -------------------------------------------------------------------------
 
-    logic        patch;
-    logic        part_push;
-    logic        issue;
-    logic        advance;
+    logic issue;
+    logic advance;
 
-    assign ring_read = state == RECORD || state == LONG && ring_ready && bank_ready && !long_end;
-    assign patch     = state == LONG && long_end;
-    assign part_push = state == PARTS && queue_room[host];
+    assign ring_read = state == RECORD
+                    || state == LONG && long_more && ring_ready && bank_ready && !patch;
 
     assign issue        = start_record || ring_read || patch;
     assign advance      = start_record || ring_read || start_long;
@@ -198,10 +258,6 @@ module packer_build (
     // MEP state
     // =========================================================================
 
-    logic [11:0] part_words;
-
-    assign part_words = more_parts ? 12'(capacity) : parts_left;
-
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
             state      <= IDLE;
@@ -210,6 +266,7 @@ module packer_build (
             host       <= 2'd0;
             last_host  <= 2'd3;
             tail       <= '0;
+            tail_next  <= 11'd1;
             age        <= '0;
             aged       <= 1'b0;
             push_valid <= 1'b0;
@@ -224,10 +281,17 @@ module packer_build (
                 else
                     age <= age - 16'd1;
             end
-            if (ring_read)
-                tail <= tail + 11'd1;
-            if (advance)
-                pointer <= pointer + 12'd1;
+
+            // The successors are kept in registers, so an issue only
+            // selects and never waits for an adder.
+            if (ring_read) begin
+                tail      <= tail_next;
+                tail_next <= tail_next + 11'd1;
+            end
+            if (advance) begin
+                pointer      <= pointer_next;
+                pointer_next <= pointer_next + 12'd1;
+            end
 
             case (state)
                 IDLE: begin
@@ -236,8 +300,8 @@ module packer_build (
                         filled <= 1'b0;
                         aged   <= 1'b0;
                     end else if (start_record) begin
-                        mep_words <= mep_words + 11'(record_words);
-                        space     <= space - record_words;
+                        mep_words <= mep_words + 10'(record_words);
+                        space     <= space - 10'(record_words);
                         mep_count <= mep_count + 10'd1;
                         filled    <= 1'b1;
                         if (!filled) begin
@@ -245,13 +309,14 @@ module packer_build (
                             age      <= age_limit;
                             aged     <= 1'b0;
                         end
-                        left <= record_words - 12'd1;
-                        if (record_words != 12'd1)
+                        left <= 10'(record_words) - 10'd1;
+                        if (record_words != 13'd1)
                             state <= RECORD;
                     end else if (start_long) begin
-                        long_addr  <= pointer;
-                        long_count <= 12'd1;
-                        state      <= LONG;
+                        long_addr <= pointer;
+                        issued    <= 13'd1;
+                        patched   <= 1'b0;
+                        state     <= LONG;
                     end else if (to_open) begin
                         state <= OPEN;
                     end
@@ -259,42 +324,47 @@ module packer_build (
 
                 OPEN: begin
                     if (chosen) begin
-                        open      <= 1'b1;
-                        host      <= choice;
-                        last_host <= choice;
-                        pointer   <= bank_pointer[choice];
-                        mep_words <= '0;
-                        space     <= 12'(capacity);
-                        mep_count <= '0;
-                        state     <= IDLE;
+                        open         <= 1'b1;
+                        host         <= choice;
+                        last_host    <= choice;
+                        pointer      <= choice_pointer;
+                        pointer_next <= choice_next;
+                        mep_words    <= '0;
+                        space        <= capacity;
+                        mep_count    <= '0;
+                        state        <= IDLE;
                     end
                 end
 
                 RECORD: begin
-                    left <= left - 12'd1;
-                    if (left == 12'd1)
+                    left <= left - 10'd1;
+                    if (left == 10'd1)
                         state <= IDLE;
                 end
 
                 LONG: begin
-                    if (ring_read)
-                        long_count <= long_count + 12'd1;
-                    if (patch) begin
-                        parts_left <= record_words;
-                        first_id   <= record_header[39:0];
-                        mep_count  <= 10'd1;
-                        part_first <= 1'b1;
-                        state      <= PARTS;
+                    // copied is kept in a register, so the word issue does not
+                    // wait for a length comparison.
+                    if (ring_read) begin
+                        issued    <= issued + 13'd1;
+                        copy_left <= copy_left - 13'd1;
+                        copied    <= copy_left == 13'd1;
                     end
-                end
-
-                PARTS: begin
+                    if (patch) begin
+                        copy_left  <= record_words - issued;
+                        copied     <= record_words == issued;
+                        total      <= record_words;
+                        patched    <= 1'b1;
+                        pushed     <= '0;
+                        part_end   <= 13'(capacity);
+                        part_first <= 1'b1;
+                        first_id   <= record_header[39:0];
+                    end
                     if (part_push) begin
-                        parts_left <= parts_left - part_words;
-                        mep_count  <= '0;
-                        first_id   <= '0;
+                        pushed     <= part_end;
+                        part_end   <= part_end + 13'(capacity);
                         part_first <= 1'b0;
-                        if (!more_parts) begin
+                        if (last_part) begin
                             open  <= 1'b0;
                             state <= IDLE;
                         end
@@ -311,16 +381,18 @@ module packer_build (
     // -------------------------------------------------------------------------
 
     always_ff @(posedge clk_core) begin
-        push_host     <= host;
-        push_count    <= mep_count;
-        push_first_id <= first_id;
-        if (state == PARTS) begin
-            push_words <= 11'(part_words);
-            push_flags <= (part_first ? 4'b0000 : FLAG_CONTINUED)
-                        | (more_parts ? FLAG_CONTINUE : 4'b0000);
+        push_host <= host;
+        if (state == LONG) begin
+            push_words    <= 11'(part_words);
+            push_flags    <= (part_first ? 4'b0000 : FLAG_CONTINUED)
+                           | (last_part ? 4'b0000 : FLAG_CONTINUE);
+            push_count    <= 10'(part_first);
+            push_first_id <= part_first ? first_id : '0;
         end else begin
-            push_words <= mep_words;
-            push_flags <= close_flags;
+            push_words    <= 11'(mep_words);
+            push_flags    <= close_flags;
+            push_count    <= mep_count;
+            push_first_id <= first_id;
         end
     end
 
@@ -330,11 +402,10 @@ module packer_build (
 
     // A word is counted one cycle after its issue. The long record, the only
     // writer that tests the space word by word, goes on while four words were
-    // free in the cycle before, which covers the two words in flight, and the
-    // stage cuts records at 4,092 words so that one always fits an empty
-    // bank. A bank has room for a whole MEP when 1,024 words are free (192
-    // with the small MEP), the powers of two just above 997 and 181, which
-    // saves a comparator per bank.
+    // free in the cycle before, which covers the two words in flight. A bank
+    // has room for a whole MEP when 1,024 words are free (192 with the small
+    // MEP), the powers of two just above 997 and 181, which saves a
+    // comparator per bank.
     logic        counted;
     logic [1:0]  counted_host;
     logic [12:0] host_free;
@@ -345,7 +416,7 @@ module packer_build (
         if (!rst_core_n)
             bank_ready <= 1'b0;
         else
-            bank_ready <= host_free >= 13'd4;
+            bank_ready <= host_free[12:2] != '0;
     end
 
     always_ff @(posedge clk_core) begin
@@ -355,7 +426,7 @@ module packer_build (
         end else begin
             counted      <= advance;
             counted_host <= host;
-            if (close || part_push && !more_parts)
+            if (close || part_push && last_part)
                 bank_pointer[host] <= pointer;
         end
     end
@@ -382,7 +453,7 @@ module packer_build (
     // The ring RAM answers one cycle after its address, so the header waits
     // one cycle beside it and the write port is registered after the
     // multiplexer.
-    logic        issued;
+    logic        issued_valid;
     logic [1:0]  issued_bank;
     logic [11:0] issued_addr;
     logic        issued_ring;
@@ -390,17 +461,16 @@ module packer_build (
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            issued      <= 1'b0;
-            write_valid <= 1'b0;
+            issued_valid <= 1'b0;
+            write_valid  <= 1'b0;
         end else begin
-            issued      <= issue;
-            write_valid <= issued;
+            issued_valid <= issue;
+            write_valid  <= issued_valid;
         end
         issued_bank   <= host;
         issued_addr   <= patch ? long_addr : pointer;
         issued_ring   <= ring_read;
-        issued_header <= {2'b00, record_words, record_header[47], 1'b0, record_header[46:40],
-                          1'b0, record_header[39:0]};
+        issued_header <= {1'b0, record_words, record_header[48:40], 1'b0, record_header[39:0]};
         write_bank    <= issued_bank;
         write_addr    <= issued_addr;
         write_data    <= issued_ring ? ring_rdata : issued_header;

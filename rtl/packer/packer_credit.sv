@@ -19,6 +19,27 @@ module packer_credit (
     output logic [15:0] count_far_ahead
 );
 
+    // The grant is held as the number of MEPs it still allows, 0 to 65. A
+    // grant behind the next sequence number reads as next_seq - 1, which
+    // gives the same credit for every later grant as the exact value would,
+    // so the 32-bit grant register and its comparator are not needed.
+    logic        known;
+    logic [6:0]  available;
+    logic [15:0] host_epoch;
+
+    // The offer sees the credit and the epoch of the cycle before, together,
+    // so a MEP always carries the epoch of the grant that credited it. Sends
+    // of one host are at least four cycles apart, so next_seq is the same in
+    // both cycles. A grant of a new epoch can take the credit away in that
+    // cycle, so the send after it saturates at zero.
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n)
+            credited <= 1'b0;
+        else
+            credited <= available != 7'd0;
+        epoch <= host_epoch;
+    end
+
     // -------------------------------------------------------------------------
     // Grant register
     // -------------------------------------------------------------------------
@@ -37,63 +58,82 @@ module packer_credit (
     end
 
     // -------------------------------------------------------------------------
-    // Comparisons
+    // Distances
     // -------------------------------------------------------------------------
 
-    // The grant is held as the number of MEPs it still allows, 0 to 65. A
-    // grant behind the next sequence number reads as next_seq - 1, which
-    // gives the same credit for every later grant as the exact value would,
-    // so the 32-bit grant register and its comparator are not needed.
-    logic        known;
-    logic [6:0]  available;
+    // The distances are registered with the credit they were taken against.
+    // A send can fall between the two cycles, but sends of one host are at
+    // least four cycles apart, so at most one is folded in when the credit is
+    // written. The lead limit may use the next sequence number of the cycle
+    // before, because a correct host only grants on MEPs it has been sent.
+    // Grants of one host come through the crossing at least eight cycles
+    // apart, so a grant is never compared against a credit still being
+    // written.
+    logic        taken;
     logic [31:0] ahead;
     logic [15:0] epoch_step;
-    logic        far;
-    logic        newer_grant;
-    logic        newer_epoch;
-    logic        reject_old;
-    logic        reject_far;
-    logic        accept;
+    logic [15:0] taken_epoch;
+    logic [6:0]  taken_available;
+    logic        taken_send;
 
-    assign ahead       = message_grant - next_seq;
-    assign epoch_step  = message_epoch - epoch;
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n)
+            taken <= 1'b0;
+        else
+            taken <= message;
+        ahead           <= message_grant - next_seq;
+        epoch_step      <= message_epoch - host_epoch;
+        taken_epoch     <= message_epoch;
+        taken_available <= available;
+        taken_send      <= send;
+    end
+
+    // -------------------------------------------------------------------------
+    // Decision
+    // -------------------------------------------------------------------------
+
+    logic far;
+    logic newer_grant;
+    logic newer_epoch;
+    logic reject_old;
+    logic reject_far;
+    logic accept;
+
     assign far         = !ahead[31] && (ahead[30:7] != '0 || ahead[6] && ahead[5:0] != '0);
-    assign newer_grant = !ahead[31] && ahead[6:0] >= available;
+    assign newer_grant = !ahead[31] && ahead[6:0] >= taken_available;
     assign newer_epoch = !epoch_step[15] && epoch_step != '0;
 
     // The first grant after reset sets the epoch whatever its value.
-    assign reject_old = message && known && epoch_step[15];
-    assign reject_far = message && !reject_old && far;
-    assign accept     = message && !reject_old && !far
+    assign reject_old = taken && known && epoch_step[15];
+    assign reject_far = taken && !reject_old && far;
+    assign accept     = taken && !reject_old && !far
                      && (!known || newer_epoch || epoch_step == '0 && newer_grant);
-
-    assign credited = available != 7'd0;
 
     // -------------------------------------------------------------------------
     // Update
     // -------------------------------------------------------------------------
 
-    // Credit and sequence are read and written in the same cycle, and a send
-    // in that cycle is folded into the new credit, so a grant is never lost
-    // beside a send and a send never outruns the grant it was offered on.
+    // A send in the cycle of the update, or in the one before it, is folded
+    // into the new credit, so a grant is never lost beside a send and a send
+    // never outruns the grant it was offered on.
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            next_seq  <= '0;
-            epoch     <= '0;
-            known     <= 1'b0;
-            available <= '0;
+            next_seq   <= '0;
+            host_epoch <= '0;
+            known      <= 1'b0;
+            available  <= '0;
         end else begin
             next_seq <= next_seq + 32'(send);
             if (accept) begin
-                epoch     <= message_epoch;
-                known     <= 1'b1;
+                host_epoch <= taken_epoch;
+                known      <= 1'b1;
                 if (ahead[31])
                     available <= 7'd0;
-                else if (send)
+                else if (send || taken_send)
                     available <= ahead[6:0];
                 else
                     available <= ahead[6:0] + 7'd1;
-            end else if (send) begin
+            end else if (send && available != 7'd0) begin
                 available <= available - 7'd1;
             end
         end
@@ -103,13 +143,20 @@ module packer_credit (
     // Counters
     // -------------------------------------------------------------------------
 
+    logic counted_old;
+    logic counted_far;
+
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
+            counted_old     <= 1'b0;
+            counted_far     <= 1'b0;
             count_epoch_old <= '0;
             count_far_ahead <= '0;
         end else begin
-            count_epoch_old <= count_epoch_old + 16'(reject_old);
-            count_far_ahead <= count_far_ahead + 16'(reject_far);
+            counted_old     <= reject_old;
+            counted_far     <= reject_far;
+            count_epoch_old <= count_epoch_old + 16'(counted_old);
+            count_far_ahead <= count_far_ahead + 16'(counted_far);
         end
     end
 

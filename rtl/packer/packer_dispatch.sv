@@ -59,10 +59,8 @@ module packer_dispatch (
     // =========================================================================
 
     // 128 entries per host in one RAM: words, flags, record count and first
-    // event ID.
-    // The head register holds a copy of the entry at the read pointer, which
-    // moves on only when the MEP is taken, so a head can be dropped and read
-    // again at any time.
+    // event ID. The read pointer moves on only when the MEP is taken, so an
+    // offer that is not taken is simply read again later.
     logic [3:0][6:0] queue_write;
     logic [3:0][6:0] queue_read;
     logic [3:0]      queue_open;
@@ -117,20 +115,92 @@ module packer_dispatch (
         store_entry  <= settle_entry;
     end
 
+    // =========================================================================
+    // Offers
+    // =========================================================================
+
+    // One MEP is offered at a time, to one host, and the four offer ports
+    // share its fields. A host is picked only while its MAC is ready, so the
+    // offer is normally taken in the cycle it is shown, and one that is not
+    // is dropped and picked again later. The wish list is registered, and
+    // the pipeline rests for a cycle after each offer so that it has seen
+    // the send. A host gets at most one MEP in five cycles, far above the
+    // rate of its port.
+    logic [3:0] hello;
+    logic [3:0] credited;
+    logic [3:0] wanted;
+    logic [3:0] transfer;
+    logic [3:0] send;
+
+    logic       pick_valid;
+    logic [1:0] pick_host;
+    logic       pick_hello;
+    logic [1:0] last_pick;
+    logic       fetch_valid;
+    logic       offer_valid;
+    logic       offer_done;
+    logic       offer_hello;
+    logic [1:0] offer_host;
+
+    // -------------------------------------------------------------------------
+    // Pick
+    // -------------------------------------------------------------------------
+
+    logic       found;
+    logic [1:0] next_pick;
+    logic       busy;
+
+    assign busy = pick_valid || fetch_valid || offer_valid || offer_done;
+
+    always_ff @(posedge clk_core) begin
+        for (int h = 0; h < 4; h++)
+            wanted[h] <= mep_ready[h] && (hello[h] || queue_read[h] != queue_top[h] && credited[h]);
+    end
+
+    always_comb begin
+        found     = 1'b0;
+        next_pick = last_pick;
+        for (int step = 4; step >= 1; step--) begin
+            if (wanted[2'(last_pick + 2'(step))]) begin
+                found     = 1'b1;
+                next_pick = 2'(last_pick + 2'(step));
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            pick_valid  <= 1'b0;
+            fetch_valid <= 1'b0;
+            offer_valid <= 1'b0;
+            offer_done  <= 1'b0;
+            last_pick   <= 2'd3;
+        end else begin
+            pick_valid  <= found && !busy;
+            fetch_valid <= pick_valid;
+            offer_valid <= fetch_valid;
+            offer_done  <= offer_valid;
+            if (found && !busy)
+                last_pick <= next_pick;
+        end
+        if (!busy) begin
+            pick_host  <= next_pick;
+            pick_hello <= hello[next_pick];
+        end
+        if (pick_valid) begin
+            offer_host  <= pick_host;
+            offer_hello <= pick_hello;
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Queue RAM
     // -------------------------------------------------------------------------
 
-    // The block output is registered before any logic, because it arrives
-    // late in the cycle.
-    logic        refill;
-    logic [1:0]  refill_host;
-    logic        loading;
-    logic [1:0]  loading_host;
-    logic        fetched;
-    logic [1:0]  fetched_host;
+    // The block output goes straight into a register, because it arrives late
+    // in the cycle.
     logic [64:0] entry;
-    logic [64:0] fetched_entry;
+    logic [64:0] fetched;
 
     ram_sdp #(
         .WIDTH (65),
@@ -141,96 +211,17 @@ module packer_dispatch (
         .wr_addr (store_addr),
         .wr_data (store_entry),
         .rd_clk  (clk_core),
-        .rd_en   (refill),
-        .rd_addr ({refill_host, queue_read[refill_host]}),
+        .rd_en   (pick_valid),
+        .rd_addr ({pick_host, queue_read[pick_host]}),
         .rd_data (entry)
     );
 
-    // =========================================================================
-    // Offers
-    // =========================================================================
-
-    logic [3:0]       head_valid;
-    logic [3:0]       head_hello;
-    logic [3:0][10:0] head_words;
-    logic [3:0][3:0]  head_flags;
-    logic [3:0][9:0]  head_count;
-    logic [3:0][39:0] head_first_id;
-    logic [3:0][15:0] head_bytes;
-    logic [3:0][11:0] offer_addr;
-
-    logic [3:0] hello;
-    logic [3:0] credited;
-    logic [3:0] transfer;
-    logic [3:0] send;
-    logic [3:0] load_hello;
-    logic [3:0] rewind;
-
-    // -------------------------------------------------------------------------
-    // Head refill
-    // -------------------------------------------------------------------------
-
-    // A due header-only MEP takes the head register. A data MEP already
-    // there is dropped and read again later, because it may wait for credit
-    // forever.
-    always_comb begin
-        refill      = 1'b0;
-        refill_host = 2'd0;
-        for (int h = 3; h >= 0; h--) begin
-            load_hello[h] = hello[h] && !head_valid[h] && !(loading && loading_host == 2'(h))
-                         && !(fetched && fetched_host == 2'(h));
-            rewind[h]     = hello[h] && head_valid[h] && !head_hello[h] && !transfer[h];
-            if (!head_valid[h] && !hello[h] && queue_read[h] != queue_top[h]
-                    && !(loading && loading_host == 2'(h)) && !(fetched && fetched_host == 2'(h))) begin
-                refill      = 1'b1;
-                refill_host = 2'(h);
-            end
-        end
-    end
-
+    // A header-only MEP has no words, no records and no first event ID.
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n) begin
-            queue_write <= '0;
-            queue_read  <= '0;
-            head_valid  <= '0;
-            offer_addr  <= '0;
-            loading     <= 1'b0;
-            fetched     <= 1'b0;
-        end else begin
-            loading      <= refill;
-            loading_host <= refill_host;
-            fetched      <= loading;
-            fetched_host <= loading_host;
-            for (int h = 0; h < 4; h++) begin
-                if (push_valid && push_host == 2'(h))
-                    queue_write[h] <= queue_write[h] + 7'd1;
-                if (send[h])
-                    queue_read[h] <= queue_read[h] + 7'd1;
-
-                if (transfer[h] || rewind[h])
-                    head_valid[h] <= 1'b0;
-                if (send[h])
-                    offer_addr[h] <= offer_addr[h] + 12'(head_words[h]);
-                if (load_hello[h] || fetched && fetched_host == 2'(h))
-                    head_valid[h] <= 1'b1;
-            end
-        end
-
-        fetched_entry <= entry;
-        for (int h = 0; h < 4; h++) begin
-            if (load_hello[h]) begin
-                head_hello[h]    <= 1'b1;
-                head_words[h]    <= '0;
-                head_flags[h]    <= '0;
-                head_count[h]    <= '0;
-                head_first_id[h] <= '0;
-                head_bytes[h]    <= 16'd24;
-            end else if (fetched && fetched_host == 2'(h)) begin
-                head_hello[h] <= 1'b0;
-                {head_words[h], head_flags[h], head_count[h], head_first_id[h]} <= fetched_entry;
-                head_bytes[h] <= {2'b00, fetched_entry[64:54], 3'b000} + 16'd24;
-            end
-        end
+        if (fetch_valid && offer_hello)
+            fetched <= '0;
+        else if (fetch_valid)
+            fetched <= entry;
     end
 
     // -------------------------------------------------------------------------
@@ -239,20 +230,44 @@ module packer_dispatch (
 
     logic [3:0][31:0] next_seq;
     logic [3:0][15:0] epoch;
+    logic [3:0][11:0] offer_addr;
+    logic [10:0]      offer_words;
+    logic [3:0]       offer_flags;
+    logic [9:0]       offer_count;
+    logic [39:0]      offer_first_id;
+
+    assign {offer_words, offer_flags, offer_count, offer_first_id} = fetched;
 
     always_comb begin
         for (int h = 0; h < 4; h++) begin
-            mep_valid[h]    = head_valid[h] && (head_hello[h] || credited[h]);
+            mep_valid[h]    = offer_valid && offer_host == 2'(h) && (offer_hello || credited[h]);
             mep_addr[h]     = offer_addr[h];
-            mep_words[h]    = head_words[h];
+            mep_words[h]    = offer_words;
             mep_seq[h]      = next_seq[h];
-            mep_flags[h]    = {10'h000, head_flags[h], 1'b0, head_hello[h]};
-            mep_count[h]    = {6'h00, head_count[h]};
-            mep_first_id[h] = head_first_id[h];
+            mep_flags[h]    = {10'h000, offer_flags, 1'b0, offer_hello};
+            mep_count[h]    = {6'h00, offer_count};
+            mep_first_id[h] = offer_first_id;
             mep_epoch[h]    = epoch[h];
-            mep_bytes[h]    = head_bytes[h];
+            mep_bytes[h]    = {2'b00, offer_words + 11'd3, 3'b000};
             transfer[h]     = mep_valid[h] && mep_ready[h];
-            send[h]         = transfer[h] && !head_hello[h];
+            send[h]         = transfer[h] && !offer_hello;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            queue_write <= '0;
+            queue_read  <= '0;
+            offer_addr  <= '0;
+        end else begin
+            for (int h = 0; h < 4; h++) begin
+                if (push_valid && push_host == 2'(h))
+                    queue_write[h] <= queue_write[h] + 7'd1;
+                if (send[h]) begin
+                    queue_read[h] <= queue_read[h] + 7'd1;
+                    offer_addr[h] <= offer_addr[h] + 12'(offer_words);
+                end
+            end
         end
     end
 
@@ -322,15 +337,15 @@ module packer_dispatch (
             end
 
             for (int h = 0; h < 4; h++) begin
-                if (transfer[h] && head_hello[h])
+                if (transfer[h] && offer_hello)
                     hello[h] <= 1'b0;
                 if (credited[h]) begin
                     dry[h]          <= '0;
                     host_starved[h] <= 1'b0;
                 end else if (quarter) begin
                     if (dry[h] == (host_starved[h] ? 3'd3 : 3'd4)) begin
-                        dry[h]          <= '0;
-                        host_starved[h] <= 1'b1;
+                        dry[h]           <= '0;
+                        host_starved[h]  <= 1'b1;
                         count_starved[h] <= count_starved[h] + 16'(!host_starved[h]);
                         if (host_enable[h] && phy_up[h])
                             hello[h] <= 1'b1;
@@ -347,21 +362,30 @@ module packer_dispatch (
     // =========================================================================
 
     // Raised below 4,096 words (32 KB) and released above 6,144 words (48 KB).
-    logic [3:0][12:0] usable_free;
-    logic [14:0]      free_total;
+    // The usable free space is summed one bank per cycle, so the total is at
+    // most eight cycles old.
+    logic [1:0]  sum_bank;
+    logic [12:0] addend;
+    logic [14:0] sum;
+    logic [14:0] free_total;
 
     assign host_usable = host_enable & phy_up & ~host_starved;
+    assign addend      = host_usable[sum_bank] ? bank_free[sum_bank] : 13'd0;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            usable_free <= '0;
-            free_total  <= '0;
-            throttle    <= 1'b1;
+            sum_bank   <= '0;
+            sum        <= '0;
+            free_total <= '0;
+            throttle   <= 1'b1;
         end else begin
-            for (int h = 0; h < 4; h++)
-                usable_free[h] <= host_usable[h] ? bank_free[h] : 13'd0;
-            free_total <= 15'(usable_free[0]) + 15'(usable_free[1])
-                        + 15'(usable_free[2]) + 15'(usable_free[3]);
+            sum_bank <= sum_bank + 2'd1;
+            if (sum_bank == 2'd0) begin
+                sum        <= 15'(addend);
+                free_total <= sum;
+            end else begin
+                sum <= sum + 15'(addend);
+            end
             if (free_total[14:12] == 3'b000)
                 throttle <= 1'b1;
             else if (free_total[14:13] != 2'b00 || free_total[12:11] == 2'b11 && free_total[10:0] != '0)

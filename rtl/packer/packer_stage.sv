@@ -15,6 +15,7 @@ module packer_stage (
     input  logic [15:0]      event_incomplete,
     input  logic [15:0]      event_missing,
     input  logic [15:0]      event_dropped,
+    input  logic [15:0]      event_truncated,
     input  logic             event_resync,
 
     // Plane records
@@ -24,8 +25,9 @@ module packer_stage (
     input  logic [3:0][3:0]  rec_bytes,
     input  logic [3:0]       rec_last,
 
-    // MEP payload in words
+    // MEP payload in words, and the words still free in the open MEP
     input  logic [9:0]       capacity,
+    input  logic [9:0]       mep_room,
 
     // Staging ring
     output logic             ring_write,
@@ -37,10 +39,11 @@ module packer_stage (
     // Finished records
     output logic             record_valid,
     input  logic             record_ready,
-    output logic [47:0]      record_header,
-    output logic [11:0]      record_words,
+    output logic [48:0]      record_header,
+    output logic [12:0]      record_words,
     output logic             record_resync,
     output logic             record_long,
+    output logic             record_fits,
 
     // Record in progress that is already too long for a MEP
     output logic             long_active,
@@ -50,22 +53,32 @@ module packer_stage (
     output logic [15:0]      count_truncated
 );
 
-    // A longer record could not be held whole in one bank.
-    localparam logic [11:0] MAX_WORDS = 12'd4092;
+    // The largest event of the specification takes 4,481 words. A record is
+    // cut at 4,608 words, which the bank and the staging ring can hold
+    // together while its first part waits for the header.
+    localparam logic [12:0] MAX_WORDS = 13'd4608;
 
     // =========================================================================
     // Take stage
     // =========================================================================
 
-    logic        taking_planes;
-    logic        accept;
-    logic        link_word;
-    logic [47:0] header;
-    logic        resync;
+    logic        active;
+    logic        leading_beat;
+    logic        has_link;
     logic [3:0]  remaining;
     logic [3:0]  plane;
-    logic        space;
+    logic [48:0] header;
+    logic        resync;
+    logic [63:0] links;
+
+    logic        input_valid;
+    logic [63:0] input_data;
+    logic [3:0]  input_bytes;
+    logic        input_final;
+    logic [48:0] input_header;
+    logic        input_resync;
     logic        input_free;
+    logic        space;
 
     // -------------------------------------------------------------------------
     // Space check
@@ -86,93 +99,116 @@ module packer_stage (
     end
 
     // -------------------------------------------------------------------------
-    // Plane selection
+    // Beat selection
     // -------------------------------------------------------------------------
 
+    // An event passes as beats: its link word, or an empty beat when it has
+    // neither planes nor links, and then the words of its plane records. The
+    // next descriptor is taken with the final beat, so events follow each
+    // other without a gap.
     function automatic logic [3:0] lowest(input logic [3:0] mask);
         lowest = mask & (~mask + 4'd1);
     endfunction
 
-    logic [3:0] after_plane;
-    logic       last_plane;
-    logic       take;
-    logic       take_last;
-    logic [63:0] chosen_data;
-    logic [3:0]  chosen_bytes;
+    logic        can_take;
+    logic [3:0]  select;
+    logic [3:0]  after_plane;
+    logic        last_plane;
+    logic        plane_valid;
+    logic        plane_end;
+    logic        beat;
+    logic        beat_final;
+    logic [63:0] beat_data;
+    logic [3:0]  beat_bytes;
+    logic        accept;
+    logic        link_word;
 
+    assign can_take    = space && input_free;
+    assign select      = active && !leading_beat ? plane : 4'b0000;
     assign after_plane = remaining & ~plane;
     assign last_plane  = after_plane == 4'b0000;
+    assign plane_valid = |(rec_valid & select);
+    assign plane_end   = |(rec_last & plane);
+    assign beat        = can_take && (active && leading_beat || plane_valid);
+    assign beat_final  = leading_beat ? remaining == 4'b0000 : plane_end && last_plane;
 
-    assign rec_ready = taking_planes && space && input_free ? plane : 4'b0000;
-    assign take      = |(rec_valid & rec_ready);
-    assign take_last = |(rec_last & plane);
+    assign rec_ready   = can_take ? select : 4'b0000;
+    assign event_ready = can_take && (!active || beat && beat_final);
+    assign accept      = event_valid && event_ready;
+    assign link_word   = |{event_incomplete, event_missing, event_dropped, event_truncated};
 
-    // One-hot select over the four planes and the link word. The bytes past
-    // rec_bytes are left as they come and cleared where a word is closed.
+    // The bytes past rec_bytes are left as they come and cleared where a
+    // word is closed.
     always_comb begin
-        chosen_bytes = 4'd8;
+        beat_bytes = has_link ? 4'd8 : 4'd0;
         for (int p = 0; p < 4; p++)
-            if (plane[p])
-                chosen_bytes = rec_bytes[p] > 4'd8 ? 4'd8 : rec_bytes[p];
-        chosen_data = accept ? {event_incomplete, event_missing, event_dropped, 16'h0000} : '0;
+            if (select[p])
+                beat_bytes = rec_bytes[p];
+        if (beat_bytes[3])
+            beat_bytes = 4'd8;
+        beat_data = leading_beat ? links : '0;
         for (int p = 0; p < 4; p++)
-            if (plane[p] && taking_planes)
-                chosen_data = chosen_data | rec_data[p];
+            if (select[p])
+                beat_data = beat_data | rec_data[p];
     end
 
     // -------------------------------------------------------------------------
-    // Descriptor
+    // Event state
     // -------------------------------------------------------------------------
-
-    assign event_ready = !taking_planes && space && input_free;
-    assign accept      = event_valid && event_ready;
-    assign link_word   = |{event_incomplete, event_missing, event_dropped};
-
-    logic        input_valid;
-    logic [63:0] input_data;
-    logic [3:0]  input_bytes;
-    logic        input_final;
-    logic        pack;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            taking_planes <= 1'b0;
-            remaining     <= '0;
-            plane         <= '0;
-            input_valid   <= 1'b0;
+            active       <= 1'b0;
+            leading_beat <= 1'b0;
+            remaining    <= '0;
+            plane        <= '0;
         end else begin
-            if (pack)
-                input_valid <= 1'b0;
+            if (beat && beat_final)
+                active <= 1'b0;
+            if (beat && leading_beat)
+                leading_beat <= 1'b0;
+            if (beat && !leading_beat && plane_end) begin
+                remaining <= after_plane;
+                plane     <= lowest(after_plane);
+            end
 
             if (accept) begin
-                header        <= {event_source, event_planes, |event_incomplete,
-                                  |event_missing, |event_dropped, event_id};
-                resync        <= event_resync;
-                remaining     <= event_planes;
-                plane         <= lowest(event_planes);
-                taking_planes <= event_planes != 4'b0000;
-
-                // The link word enters the packer as eight bytes at offset
-                // zero. A record without planes or links still passes one
-                // empty final beat to close it.
-                input_valid <= link_word || event_planes == 4'b0000;
-                input_data  <= chosen_data;
-                input_bytes <= link_word ? 4'd8 : 4'd0;
-                input_final <= event_planes == 4'b0000;
+                active       <= 1'b1;
+                leading_beat <= link_word || event_planes == 4'b0000;
+                remaining    <= event_planes;
+                plane        <= lowest(event_planes);
             end
+        end
 
-            if (take) begin
-                input_valid <= 1'b1;
-                input_data  <= chosen_data;
-                input_bytes <= chosen_bytes;
-                input_final <= take_last && last_plane;
-                if (take_last) begin
-                    remaining <= after_plane;
-                    plane     <= lowest(after_plane);
-                    if (last_plane)
-                        taking_planes <= 1'b0;
-                end
-            end
+        if (accept) begin
+            has_link <= link_word;
+            header   <= {event_source, |event_truncated, event_planes, |event_incomplete,
+                         |event_missing, |event_dropped, event_id};
+            resync   <= event_resync;
+            links    <= {event_incomplete, event_missing, event_dropped, event_truncated};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Input register
+    // -------------------------------------------------------------------------
+
+    logic pack;
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n)
+            input_valid <= 1'b0;
+        else if (beat)
+            input_valid <= 1'b1;
+        else if (pack)
+            input_valid <= 1'b0;
+
+        if (beat) begin
+            input_data   <= beat_data;
+            input_bytes  <= beat_bytes;
+            input_final  <= beat_final;
+            input_header <= header;
+            input_resync <= resync;
         end
     end
 
@@ -182,19 +218,19 @@ module packer_stage (
 
     logic [63:0] partial;
     logic [2:0]  fill;
-    logic [11:0] words;
+    logic [12:0] words;
+    logic [12:0] words_plus;
     logic [9:0]  room;
     logic        is_long;
     logic        truncated;
     logic        flush;
     logic        finish;
-
     logic        queue_full;
     logic [4:0]  total;
     logic        overflow;
 
     assign total    = 5'(fill) + 5'(input_bytes);
-    assign overflow = total > 5'd8;
+    assign overflow = total[4] || total[3] && total[2:0] != 3'd0;
 
     // The final beat waits when the record before it is not yet queued.
     assign pack       = input_valid && !flush && !(input_final && finish);
@@ -222,14 +258,22 @@ module packer_stage (
     assign rotate_two = fill[1] ? {rotate_one[15:0], rotate_one[63:16]} : rotate_one;
     assign rotated    = fill[2] ? {rotate_two[31:0], rotate_two[63:32]} : rotate_two;
 
+    // Byte lane b is at or above a level when bit b of its thermometer mask
+    // is set.
+    logic [7:0] from_fill;
+    logic [7:0] from_total;
+
+    assign from_fill  = 8'hFF << fill;
+    assign from_total = 8'hFF << total[2:0];
+
     always_comb begin
         for (int b = 0; b < 8; b++) begin
-            above_fill[b] = 3'(b) >= fill && !flush;
-            carried[b]    = 3'(b) >= fill || total[3];
+            above_fill[b] = from_fill[b] && !flush;
+            carried[b]    = from_fill[b] || total[3];
             if (flush)
-                keep[b] = 3'(b) < fill;
+                keep[b] = !from_fill[b];
             else
-                keep[b] = total[3] || !input_final || 3'(b) < total[2:0];
+                keep[b] = total[3] || !input_final || !from_total[b];
         end
         for (int b = 0; b < 8; b++) begin
             packed_word[63 - 8*b -: 8] = !keep[b]      ? 8'h00
@@ -246,7 +290,7 @@ module packer_stage (
 
     logic        emit;
     logic        stored;
-    logic [11:0] next_words;
+    logic [12:0] next_words;
     logic        flush_store;
     logic        at_max;
     logic        below_max;
@@ -254,10 +298,10 @@ module packer_stage (
 
     // Words past MAX_WORDS are dropped and the record is counted as cut.
     assign at_max     = words == MAX_WORDS;
-    assign below_max  = words == MAX_WORDS - 12'd1;
+    assign below_max  = words == MAX_WORDS - 13'd1;
     assign emit       = pack && (total[3] || input_final && total != 5'd0);
     assign stored     = emit && !at_max;
-    assign next_words = words + 12'(stored);
+    assign next_words = stored ? words_plus : words;
     assign last_fits  = !at_max && !(below_max && stored);
 
     assign ring_write = stored || flush && flush_store;
@@ -270,24 +314,43 @@ module packer_stage (
 
     // room counts the words a record may still take before it is too long
     // for one MEP, so the long test needs no comparison against capacity.
-    logic [11:0] final_base;
+    // It follows the stored words one cycle late, which keeps it off the
+    // packing path, and the builder learns of a long record a cycle later.
+    logic [12:0] final_base;
     logic        final_extra;
-    logic [11:0] final_words;
-    logic [47:0] final_header;
+    logic [12:0] final_words;
+    logic [48:0] final_header;
     logic        final_resync;
     logic        final_cut;
+    logic        stored_late;
+    logic        closed_late;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            ring_head <= '0;
-            fill      <= '0;
-            words     <= 12'd1;
-            room      <= '0;
-            is_long   <= 1'b0;
-            truncated <= 1'b0;
-            flush     <= 1'b0;
-            finish    <= 1'b0;
+            ring_head   <= '0;
+            fill        <= '0;
+            words       <= 13'd1;
+            words_plus  <= 13'd2;
+            room        <= capacity - 10'd1;
+            is_long     <= 1'b0;
+            truncated   <= 1'b0;
+            flush       <= 1'b0;
+            finish      <= 1'b0;
+            stored_late <= 1'b0;
+            closed_late <= 1'b0;
         end else begin
+            stored_late <= stored;
+            closed_late <= pack && input_final;
+            if (closed_late) begin
+                room    <= capacity - 10'd1;
+                is_long <= 1'b0;
+            end else if (stored_late) begin
+                if (room == 10'd0)
+                    is_long <= 1'b1;
+                else
+                    room <= room - 10'd1;
+            end
+
             if (ring_write)
                 ring_head <= ring_head + 11'd1;
             flush <= 1'b0;
@@ -299,12 +362,8 @@ module packer_stage (
                 partial <= carry_word;
                 fill    <= total[2:0];
                 words   <= next_words;
-                if (stored) begin
-                    if (room == 10'd0)
-                        is_long <= 1'b1;
-                    else
-                        room <= room - 10'd1;
-                end
+                if (stored)
+                    words_plus <= words_plus + 13'd1;
                 if (emit && !stored)
                     truncated <= 1'b1;
 
@@ -315,38 +374,39 @@ module packer_stage (
                     finish       <= 1'b1;
                     final_base   <= next_words;
                     final_extra  <= overflow && last_fits;
-                    final_header <= header;
-                    final_resync <= resync;
+                    final_header <= input_header;
+                    final_resync <= input_resync;
                     final_cut    <= truncated || emit && !stored || overflow && !last_fits;
                     fill         <= overflow ? total[2:0] : 3'd0;
-                    words        <= 12'd1;
-                    is_long      <= 1'b0;
+                    words        <= 13'd1;
+                    words_plus   <= 13'd2;
                     truncated    <= 1'b0;
                 end
             end
-
-            // The final beat of the previous record can pack in this cycle.
-            if (accept)
-                room <= capacity - 10'd1;
         end
     end
 
-    assign long_active = is_long;
-    assign long_resync = resync;
+    // A record closed in the final registers goes ahead of the one in
+    // progress, so the builder sees the long one only after it.
+    assign long_active = is_long && !finish;
+    assign long_resync = input_resync;
 
     // -------------------------------------------------------------------------
     // Record queue
     // -------------------------------------------------------------------------
 
     // The closed record waits in the final registers while the builder still
-    // holds the one before it, so the queue itself is one entry deep.
+    // holds the one before it, so the queue itself is one entry deep. Its fit
+    // in the open MEP is taken as it enters the queue. Until the builder takes
+    // it, the room changes only when a new MEP opens, and an empty MEP takes
+    // any record that is not long.
     logic final_long;
     logic push;
 
-    assign final_words = final_base + 12'(final_extra);
-    assign final_long  = final_words > 12'(capacity);
-    assign queue_full = record_valid;
-    assign push       = finish && !queue_full;
+    assign final_words = final_base + 13'(final_extra);
+    assign final_long  = final_words > 13'(capacity);
+    assign queue_full  = record_valid;
+    assign push        = finish && !queue_full;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n)
@@ -356,22 +416,30 @@ module packer_stage (
         else if (record_ready)
             record_valid <= 1'b0;
         if (push)
-            {record_long, record_resync, record_words, record_header}
-                <= {final_long, final_resync, final_words, final_header};
+            {record_fits, record_long, record_resync, record_words, record_header}
+                <= {final_words <= 13'(mep_room), final_long, final_resync, final_words, final_header};
     end
 
     // -------------------------------------------------------------------------
     // Counters
     // -------------------------------------------------------------------------
 
+    logic counted;
+    logic counted_cut;
+
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
+            counted         <= 1'b0;
             count_long      <= '0;
             count_truncated <= '0;
-        end else if (push) begin
-            count_long      <= count_long + 16'(final_long);
-            count_truncated <= count_truncated + 16'(final_cut);
+        end else begin
+            counted <= push;
+            if (counted) begin
+                count_long      <= count_long + 16'(record_long);
+                count_truncated <= count_truncated + 16'(counted_cut);
+            end
         end
+        counted_cut <= final_cut;
     end
 
 endmodule

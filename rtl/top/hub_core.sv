@@ -455,6 +455,7 @@ module hub_core (
         .event_incomplete (event_incomplete),
         .event_missing    (event_missing),
         .event_dropped    (event_dropped),
+        .event_truncated  (event_truncated),
         .event_resync     (event_resync),
         .rec_valid        (rec_valid),
         .rec_ready        (rec_ready),

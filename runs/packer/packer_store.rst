@@ -1,9 +1,9 @@
 .. =============================================================================
-.. packer_store.rst    Timing and area runs of the packer and the store
+.. packer_store.rst    Timing, area and rate runs of the packer and the store
 .. =============================================================================
 
 =====================================================
-Packer and Event Store: Out-of-Context Run Record
+Packer and Event Store: Run Record
 =====================================================
 
 1 Runs
@@ -11,19 +11,30 @@ Packer and Event Store: Out-of-Context Run Record
 
 The event store (top ``event_store``) and the packer (top ``event_packer``)
 were each synthesized, placed and routed alone against the ``clk_core``
-target of 107 MHz, with Yosys 0.69 and nextpnr-0.11.1, nextpnr seed 1. Every
-figure below comes from one of these two commands::
+target of 107 MHz, with Yosys 0.69 and nextpnr-0.11.1. Unless a section names
+another command, every timing and area figure below comes from one of these
+two commands::
 
    OOC_SEED=1 scripts/ooc_timing.sh event_store 107 <outdir> \
        rtl/common/ram_sdp.sv rtl/store/store_code.sv rtl/store/store_encode.sv \
        rtl/store/store_decode.sv rtl/store/store_bank.sv rtl/store/event_store.sv
 
-   OOC_SEED=1 scripts/ooc_timing.sh event_packer 107 <outdir> \
+   OOC_SEED=<n> scripts/ooc_timing.sh event_packer 107 <outdir> \
        rtl/common/ram_sdp.sv rtl/packer/packer_stage.sv rtl/packer/packer_build.sv \
        rtl/packer/packer_credit.sv rtl/packer/packer_dispatch.sv rtl/packer/event_packer.sv
 
-Only seed 1 was run. The script leaves the speed grade at the nextpnr
-default, which is slower than the -8 part.
+The store was run on seed 1 only, the packer on seeds 1 to 3. The script
+leaves the speed grade at the nextpnr default, which is slower than the -8
+part.
+
+The packer rates of Section 3.2 were measured with a cycle-level testbench
+of ``event_packer`` and ``event_store`` under Icarus Verilog 13, which is kept
+outside the repository. It feeds the packer the plane records that the
+reference model builds for the reference traffic (``plane_record`` of each
+crossing of ``TrafficGenerator``, seed 1, 20,000 crossings) with every
+descriptor and plane word ready, models four MACs and hosts, and checks every
+record bit for bit, every MEP header, the parts of long records, the credits,
+the host choice, the throttle and the store contents.
 
 2 Event Store
 =============
@@ -122,81 +133,205 @@ device must keep close together.
 3.1 Result
 ----------
 
-The packer misses the 107 MHz target. Its last run reports these lines::
+The packer meets the target on all three seeds. The run of seed 1 reports
+these lines::
 
-   Warning: Max frequency for clock 'clk_core': 94.52 MHz (FAIL at 107.00 MHz)
-   Info:   clk-to-q  0.52  0.52 Source stage.record_words_TRELLIS_FF_Q_6.Q
-   Info:      setup  0.00  10.58 Source build.state_TRELLIS_FF_Q.DI
-   Info: 3.66 ns logic, 6.92 ns routing
+   Info: Max frequency for clock 'clk_core': 119.32 MHz (PASS at 107.00 MHz)
+   Info:   clk-to-q  5.83  5.83 Source ring.block.memory.0.2.DOB1
+   Info:      setup  0.00  8.38 Source build.write_data_TRELLIS_FF_Q_18.DI
+   Info: 6.30 ns logic, 2.08 ns routing
 
-The first complete packer and the last run are compared in the following
+The worst path runs from the unregistered output of the staging ring through
+the header multiplexer into the store write register. The three seeds are
+compared with the version this record described before in the following
 table.
 
-.. table:: Packer runs, seed 1
+.. table:: Packer runs
 
-   ===================  ===========  ==========
-   Figure               First run    Last run
-   ===================  ===========  ==========
-   fmax (MHz)           60.64        94.52
-   LUTs                 4,479        2,839
-   TRELLIS_FF           2,825        2,674
-   DP16KD               6            6
-   ===================  ===========  ==========
+   ====================  ==============  ========  ========  ========
+   Figure                Before, seed 1  Seed 1    Seed 2    Seed 3
+   ====================  ==============  ========  ========  ========
+   fmax (MHz)            98.38           119.32    117.47    120.58
+   LUTs                  2,863           2,984     2,984     2,984
+   TRELLIS_COMB placed   3,193           3,334     3,334     3,334
+   TRELLIS_FF            2,675           2,915     2,915     2,915
+   DP16KD                6               6         6         6
+   ====================  ==============  ========  ========  ========
 
-The last run splits as follows, counted by Yosys on each module alone with
-``synth_ecp5 -nowidelut``, as LUT4 plus two per CCU2C.
+The packer is 484 LUTs over its budget of 2,500. The split below was counted
+by Yosys on each module alone with ``synth_ecp5 -nowidelut``, as LUT4 plus two
+per CCU2C.
 
 .. table:: Packer LUTs by module
 
    ===================  ======  ==================================================
    Module               LUTs    Largest parts
    ===================  ======  ==================================================
-   ``packer_stage``     770     plane select, byte rotator and lane merge (about
-                                 450)
-   ``packer_build``     726     write multiplexer, bank counts, MEP state
-   ``packer_dispatch``  1,287   four ``packer_credit`` of 173 each, queue
-                                 pointers, offer addresses, throttle sum
-   ``event_packer``     56      settings and the microsecond tick
+   ``packer_stage``     802     plane select and byte rotator (388), lane merge
+   ``packer_build``     884     bank counts (about 190), long records, MEP state,
+                                age
+   ``packer_dispatch``  1,295   four ``packer_credit`` of 174 each, queue
+                                pointers, offer addresses, starvation
    ===================  ======  ==================================================
 
-3.2 Causes and Fixes
+The fourteen 16-bit status counters take 246 of these LUTs (the same
+synthesis with every counter tied to zero), and the four credit units, whose
+32-bit sequence counter, 32-bit grant distance and 16-bit epoch distance are
+per host, 696. A dispatcher that keeps the credit words of all hosts in block
+RAM and shares one grant and one send path would save about 250 by a count
+of its adders and multiplexers, because only the grant messages would still
+need a four-way multiplexer. It was not built.
+
+3.2 Rate
+--------
+
+At 80% load an event comes every 5.04 cycles on the reference traffic and
+at full load every 4.74, and each event record is 2.76 and 3.08 store words
+long. The store takes one word per cycle, so the builder needs at least as
+many cycles per event as the record has words. The following table gives
+the cycles per event that the testbench of Section 1 measured from the first
+descriptor taken to the last, together with the words of the traffic.
+
+.. table:: Packer cycles per event, every input ready
+
+   =========================================  ==========  ==========
+   Figure                                     80% load    Full load
+   =========================================  ==========  ==========
+   records                                    7,941       8,436
+   cycles between events                      5.04        4.74
+   plane words per event                      2.13        2.52
+   store words per event                      2.76        3.08
+   before                                     3.457       3.888
+   after                                      3.228       3.630
+   after, 8-deep record queue (trial only)    2.822       3.182
+   =========================================  ==========  ==========
+
+The stage now takes the next descriptor together with the last plane word of
+the event before. The link word of an event, or an empty beat for an event
+without planes and links, is sent from the stage's own registers as the first
+beat, so a descriptor never costs a cycle of its own. The overhead left
+beyond the store words is 0.46 cycles per event at 80% load and 0.55 at full
+load. Most of it comes from the queue between the stage and the builder,
+which holds two records. The stage waits for it in about a third of the
+cycles, and the builder runs dry in about a seventh. An eight-deep queue took
+the packer to within 0.1 cycle of the store words in a trial. It was left out
+while the packer is over its budget, because a 16-word distributed RAM of 64
+bits alone took 97 TRELLIS_COMB in a separate placement.
+
+The top-level full-load run of 1 ms (``Vhub_top --zero-init --long --timeout
+20000 tests/cases/tb_full_load.txt``, every other unit as committed) still
+misses 2,483 of 17,127 events with this packer, against 2,632 before. The
+packer is not what limits there. In a trial with a 512-word buffer in front
+of the packer for every plane, the encoders never waited, yet the packer
+still waited for the current plane's record in 36,926 of about 89,000
+cycles, the aligner's work waited on the plane lanes in 47,654, and 2,333
+events were missing.
+
+3.3 Record Length
+-----------------
+
+The 14-bit length field of the record header holds up to 16,383 words, and
+the largest event of the specification needs 4,481. The packer counts record
+lengths in 13 bits and cuts a record at 4,608 words. A record longer than a
+MEP goes to one host, and its header can be written only once the stage has
+closed it, while the rest of it waits in the bank and in the staging ring.
+The bank holds up to 4,094 of its words, because the builder stops once
+fewer than four are free with two words still in flight, and the ring about
+1,020, so about 5,110 words can wait and about 500 are left beyond the cut.
+The header is now written as soon as the stage has closed the record, and
+each part is pushed as soon as its last word is issued, so the first parts
+are sent and freed while the tail still waits in the ring.
+
+In the testbench, records of 4,481 and 4,608 words behind MACs that report
+each MEP 1,500 cycles late went out in four parts of 997 words and one of
+493 and 620. The free space of the bank fell to 2 words while they passed.
+Records of 4,609 and 5,200 words were cut to 4,608 and counted.
+
+3.4 Credit Update
+-----------------
+
+A grant is now compared with the next sequence number in one cycle and
+applied in the next, with a send in either cycle folded into the new credit.
+The offer shows the credit and the epoch of the cycle before it, together,
+and a send after a grant of a new epoch that took the credit away
+saturates at zero. This removed the worst path of the version before, from
+the sequence number through the 32-bit grant distance into the far-ahead
+counter. The counters now count one cycle after the grant.
+
+3.5 Truncated Links
+-------------------
+
+The event descriptor now carries the links whose fragment had its truncated
+bit set, and the packer writes them into bits 15 to 0 of the link word and
+sets the truncated bit of the header, so a record with a truncated fragment
+has a link word.
+
+3.6 Causes and Fixes
 --------------------
 
-The first packer did plane select, byte packing, word count, long test and
-queue push in one cycle (60.64 MHz). The assembly now has an input register
-in front of the packing, and the packer rotates the incoming word to the
-free byte lanes instead of shifting a 128-bit window. The padding mask is
-applied only where a word is closed. The long test counts down the room
-left in a MEP, and the final length is added in the cycle after the last
-beat.
+Each of the following paths was reported in turn on seed 1 and removed. The
+long-record copy compared the issued words with the record length before
+each ring read, which is now a registered flag. The ring fill test and the
+round robin fed the bank pointer adders, which now work from a registered
+pick one cycle later. The decision that a part is complete is registered,
+and no part is pushed in the cycle after another, because the decision is
+then one push old. The packing path ended in the word counter and the long
+test, and the word counter now keeps its successor in a register while the
+long test follows the stored words one cycle late. The dispatcher picks a
+host from a registered list of the hosts it could serve, and it rests for a
+cycle after each offer, so that the list has seen the send.
 
-Half of the first packer's LUTs were carry chains. Each host kept a 32-bit
-grant and compared it with the next sequence number. The credit is now held
-as the number of MEPs the grant still allows, 0 to 65. A grant behind the
-next sequence number reads as ``next_seq - 1``, which gives the same credit
-for every later grant, so one 32-bit subtractor per host goes. The MAC's
-``sent_words`` replaces the lengths kept for MEPs in flight, the head
-register of a host holds either a data MEP or a header-only MEP so that the
-offer ports need no multiplexer, and the starvation timer is shared.
+4 Top-Level Runs
+================
 
-The next paths ran from the queue read pointers through the round-robin
-choice into the write pointer, from the issue decision into the bank-space
-adders, and from the queue RAM output into the byte-count adder. The
-queue room and the round-robin pick are registered, a word is counted one
-cycle after its issue, and the queue RAM output is registered before any
-logic. The long record tests the bank space against a registered count with
-a margin of four words, so records are cut at 4,092 words. The write pointer
-and the ring tail keep their successors in registers.
+The top-level testbench was built with ``make BUILD=<dir> tb-build`` from the
+tree of this change and run with ``Vhub_top --jobs 2 --zero-init`` on the CI
+cases and once more from random initial values on the clean case. The ten CI
+scenarios that passed before still pass, and so does lagging_link, which the
+new plane path fixed. domain_resets and timing_loss fail as listed. The runs
+are summed up in the following table.
 
-The remaining worst path runs from the length of the queued record through
-the fit test against the room left in the open MEP and the decision logic
-into the builder state, with about 20 endpoints below the target. The fix
-is to compare the record with the room a cycle before it reaches the head
-of the queue, which is not done.
+.. table:: Top-level runs
 
-4 Not Covered
+   ==========================================  ============================================
+   Run                                         Result
+   ==========================================  ============================================
+   CI cases, from zero                         11 of 13 scenarios pass, 56 checks pass,
+                                               4 checks fail in listed misses
+   clean, from random values                   passes, 479 of 479 events
+   four clk_eth resets, 30% load               passes, 12,595 of 12,595 events, every MEP
+                                               header and frame correct
+   one clk_ctrl reset, 30% load                793 of 6,136 events missing, two frames cut
+   ==========================================  ============================================
+
+The last two cases were written for this record and are kept outside the
+repository. The first has ``load 0.30``, ``seed 31``, ``traffic 120`` and
+``domain_reset eth`` at 10, 40, 70 and 100 us, the second the same traffic
+with one ``domain_reset ctrl`` at 10 us. Each clk_eth reset hit frames in
+progress on two ports, ports 0, 1 and 3 in all. Each such frame finished,
+and no MEP was lost or sent twice. The losses of domain_resets come from the
+clk_ctrl reset, which drives ``phy_reset_n`` low as the register map
+describes. The testbench PHY drops the bytes it is sent while held in reset,
+so the frame on the wire is cut, the MAC reports the MEP sent, and the host
+never gets it (``MEP: sequence 7, expected 6`` and ``FCS error`` in
+domain_resets).
+
+A host that follows Section 7.4 of the specification grants only when it
+gets a MEP. The MAC used to forget the host address at every clk_eth reset,
+and then it could send neither a MEP nor a header-only MEP to that host
+again. It now keeps the address through every reset after the first. The
+same four-reset case was run once more with the hosts' periodic grant
+switched off in a copy of the testbench. With the MAC as committed before,
+9,158 of 11,466 events were missing, and with this change all 12,595 events
+arrived.
+
+5 Not Covered
 =============
 
-Other seeds, the full device and the -8 speed grade were not run. The packer
-does not meet the out-of-context target. No figure here comes from
+The store was not run on other seeds, no unit was run at the -8 speed
+grade, and the full device was not placed and routed. The packer is over its
+LUT budget. The full-load run of Section 3.2 and the trial with plane
+buffers used the units as committed before the new plane path, and the full
+load was not run again on it. A clk_eth reset shorter than the request
+crossing of the commit handshake was not tried. No figure here comes from
 hardware.
