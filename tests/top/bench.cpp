@@ -560,6 +560,12 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
         const uint64_t epoch = frontends_.epoch();
         checker_->tolerate(extended_id(static_cast<uint8_t>(epoch), static_cast<int64_t>(count > back ? count - back : 0)),
                            (epoch << 32) | 0xFFFFFFFFULL);
+    } else if (verb == "write" && w.size() == 3) {
+        register_request(reg::kWrite, static_cast<uint32_t>(std::stoul(w[1], nullptr, 0)),
+                         static_cast<uint32_t>(std::stoul(w[2], nullptr, 0)), reg::done, 0, false, "step");
+    } else if (verb == "read" && w.size() == 3) {
+        register_request(reg::kRead, static_cast<uint32_t>(std::stoul(w[1], nullptr, 0)), 0, reg::done,
+                         static_cast<uint32_t>(std::stoul(w[2], nullptr, 0)), true, "step");
     } else if (verb == "domain_reset" && w.size() == 2) {
         domain_reset(w[1]);
     } else if (verb == "falsify" && w.size() == 2 && (w[1] == "record" || w[1] == "event")) {
