@@ -442,23 +442,28 @@ word in each group of four.
 
 .. table:: Packer registers
 
-   ==============  =================  ======  ======  ===========================================
-   Address         Name               Access  Reset   Content
-   ==============  =================  ======  ======  ===========================================
-   0x1840          ``HOST_ENABLE``    RW      0xF     one bit per host
-   0x1844          ``MEP_SIZE``       RW      0       largest MEP 8,000 bytes (0) or 1,472 (1)
-   0x1848          ``AGE_LIMIT``      RW      1000    MEP age limit in microseconds
-   0x184C          ``STARVE_TIME``    RW      100000  starvation time in microseconds, 0 never
-                                                      skips a host
-   0x1850          ``HUB_NUMBER``     RW      0       source field of the MEP header (7:0)
-   0x1854          ``PACKER_STATE``   RO      \-      throttle (0), starved hosts (7:4)
-   0x1860 + 4 h    ``BANK_FREE``      RO      \-      free words of bank ``h``
-   0x1870 + 4 h    ``EPOCH_OLD``      RO      \-      grants of an older host epoch
-   0x1880 + 4 h    ``FAR_AHEAD``      RO      \-      grants more than 64 ahead
-   0x1890 + 4 h    ``STARVED``        RO      \-      times host ``h`` was found starved
-   0x18A0          ``LONG_RECORDS``   RO      \-      records longer than a MEP
-   0x18A4          ``TRUNCATED``      RO      \-      records with the truncated bit
-   ==============  =================  ======  ======  ===========================================
+   ==============  ==================  ======  ======  ===========================================
+   Address         Name                Access  Reset   Content
+   ==============  ==================  ======  ======  ===========================================
+   0x1840          ``HOST_ENABLE``     RW      0xF     one bit per host
+   0x1844          ``MEP_SIZE``        RW      0       largest MEP 8,000 bytes (0) or 1,472 (1)
+   0x1848          ``AGE_LIMIT``       RW      1000    MEP age limit in microseconds
+   0x184C          ``STARVE_TIME``     RW      100000  starvation time in microseconds, applied
+                                                       from the write; 0 never skips a host
+                                                       and sends a host without credit a
+                                                       header-only MEP every 1,024 us
+   0x1850          ``HUB_NUMBER``      RW      0       source field of the MEP header (7:0)
+   0x1854          ``PACKER_STATE``    RO      \-      throttle (0), starved hosts (7:4)
+   0x1860 + 4 h    ``BANK_FREE``       RO      \-      free words of bank ``h``
+   0x1870 + 4 h    ``EPOCH_OLD``       RO      \-      grants of an older host epoch
+   0x1880 + 4 h    ``FAR_AHEAD``       RO      \-      grants more than 64 ahead
+   0x1890 + 4 h    ``STARVED``         RO      \-      times host ``h`` was found starved
+   0x18A0          ``LONG_RECORDS``    RO      \-      records longer than a MEP
+   0x18A4          ``TRUNCATED``       RO      \-      records with the truncated bit
+   0x18A8          ``LONG_DISCARDED``  RO      \-      long records whose rest was discarded
+                                                       because their host stopped
+                                                       (specification 6.2)
+   ==============  ==================  ======  ======  ===========================================
 
 4.4 Store
 ---------

@@ -327,7 +327,13 @@ The default largest MEP is 8,000 bytes of UDP payload. A register selects
 first record is older than the programmed age, or at an event-ID
 resynchronization. A record longer than a whole MEP starts a new MEP and
 continues in the following MEPs of the same host, with flags 4 and 5 marking
-the parts. Such a record keeps the host for the MEPs it needs. A MEP holds
+the parts. Such a record keeps the host for the MEPs it needs and waits for
+room in its bank. If the host is skipped for starvation (Section 7.3),
+disabled or loses its PHY link before the last part is written, the rest of
+the record is read and discarded and counted in ``LONG_DISCARDED``, the MEP
+holding its last written part is closed as it stands, with flag 4 set, and
+the host choice goes on. The host drops such an unfinished record when the
+next MEP does not continue it. A MEP holds
 either whole records or one part of such a record. A MEP that carries only a
 continuing part has a record count of 0 and a first event ID of 0, and so has
 a header-only MEP.
@@ -345,9 +351,13 @@ when it is newer in serial-number order, so a lost, repeated or reordered
 grant neither creates nor destroys credit, and a MEP lost on the wire leaks
 none. A grant equal to or older than the current one is ignored. A grant more
 than 64 ahead of the next sequence number is ignored and counted, because a
-host cannot hold that many MEPs. After a reset the hub holds no grant and no
-epoch for a host, and it accepts the first grant whatever its epoch and
-without the serial-number test. The 64-ahead limit applies to every grant,
+host cannot hold that many MEPs. After configuration the hub holds no grant
+and no epoch for a host, and it accepts the first grant whatever its epoch
+and without the serial-number test. Each host's next sequence number, grant
+and epoch are kept through every domain reset, so a host never has to be
+restarted after a reset of the hub. MEPs lost with the store contents in a
+core reset keep their sequence numbers used, and the host gives them up as
+missing. The 64-ahead limit applies to every grant,
 the first one and those of a new epoch included. The epoch written into a
 MEP header is the one read together with the grant that credited the MEP.
 
@@ -377,8 +387,14 @@ reported and skipped by the host choice until a grant gives it credit again.
 While skipped it is sent one header-only MEP per starvation time, while its
 PHY link is up. A header-only MEP carries the sequence number of the next MEP
 the host will get and does not use it, so that a restarted host learns where
-to grant from. It carries epoch 0 before the first grant. The starvation time
-runs whenever the host has no usable credit, whether or not MEPs wait.
+to grant from. It carries epoch 0 before the first grant. Until its port has
+accepted a grant since configuration, a header-only MEP goes to the Ethernet
+and IPv4 broadcast addresses (``ff:ff:ff:ff:ff:ff``, ``255.255.255.255``) and
+UDP port 50000. The time without usable credit is counted in microseconds
+for each host, whether or not MEPs wait, and is compared with the current
+starvation time, so a new value applies from its write. A starvation time of
+0 never skips a host, and a host without usable credit is then sent one
+header-only MEP every 1,024 us.
 
 7.4 Host Behaviour
 ------------------
@@ -484,7 +500,9 @@ from the next event-ID reset command on every link that has realigned.
 
 The event store holds four banks of 32 KB, one per host. Each bank is a ring
 of whole MEPs, written by the packer and read by its MAC, and freed in
-transmit order once sent.
+transmit order once sent. A MEP that its MAC took but had not reported sent
+when a ``clk_eth`` reset came is sent again after the reset, in its order and
+with its header unchanged, so a host drops a copy it already consumed.
 
 9.2 Host Choice
 ---------------
@@ -506,13 +524,15 @@ a whole-word write-back.
 9.3 Throttle
 ------------
 
-Throttle is computed from the free space of the usable banks only, that is
-banks whose host is enabled, whose PHY link is up and which is not skipped.
-Throttle is raised when that free space falls below the in-flight reserve of
-32 KB and released when it rises above 48 KB. The retained contents of a
+Throttle is computed from the room of the usable banks only, that is banks
+whose host is enabled, whose PHY link is up and which is not skipped. The
+room of a bank is the space of the whole MEPs of the current largest size
+that still fit in its free space. Throttle is raised when the room of the
+usable banks falls below the in-flight reserve of 32 KB and released when it
+reaches 48 KB or when every usable bank is empty. The retained contents of a
 skipped bank do not count, so a working host keeps the hub running, and the
-reserve is always kept in banks that can drain. With no usable bank the free
-space is zero and throttle is raised.
+reserve is always kept in banks that can drain and in pieces in which a MEP
+can open. With no usable bank the room is zero and throttle is raised.
 
 9.4 Error Protection
 --------------------
@@ -580,7 +600,10 @@ packets with a bad FCS or IPv4 header checksum are dropped and counted.
    =====  =========  ===========================================
    Port   Direction  Use
    =====  =========  ===========================================
-   50000  to host    MEPs, from the host's learned address
+   50000  to host    MEPs, to the address and UDP port of the
+                     host's latest accepted grant, or to the
+                     broadcast addresses and port 50000 before
+                     the first (Section 7.3)
    50001  to hub     credit messages (Section 7)
    50002  both       register access, port 0 only
    =====  =========  ===========================================
@@ -674,10 +697,13 @@ what it keeps.
    rst_link_n    link receivers' character alignment and FIFO    the chosen input delay taps, and the FIFO
                  write sides                                     read sides, which flush the FIFOs when the
                                                                  reset ends
-   rst_core_n    FIFO read sides, decoders, fragment buffers,    nothing of the data path; the hub time waits
-                 aligner, lanes, encoders, packer, store          for the next event-ID reset
-                 pointers and the clk_core hub time
-   rst_eth_n     transmit paths, UDP and register packet logic   MAC and IPv4 address registers (clk_ctrl)
+   rst_core_n    FIFO read sides, decoders, fragment buffers,    each host's next sequence number, grant and
+                 aligner, lanes, encoders, packer, store          epoch; the hub time waits for the next
+                 pointers and the clk_core hub time               event-ID reset
+   rst_eth_n     transmit paths, UDP and register packet logic   MAC and IPv4 address registers (clk_ctrl),
+                                                                 the learned host addresses, and the MEPs
+                                                                 taken but not reported sent, which are sent
+                                                                 again
    rst_ctrl_n    register bus, every register, MDIO, I2C,        the clock supervisor and the clock switch
                  flash                                           sequencer, which only power-up resets
    rst_rxN_n     receive front end of port N                     everything else; released only once the PHY
@@ -749,7 +775,8 @@ bound is read from the routed delays of the full placement.
    Crossing                                    From, to                           Synchronizer                    Routed bound
    ==========================================  =================================  ==============================  ==================
    link FIFO, 16 instances                     clk_link, clk_core                 Gray pointers, read-side reset  one clk_core period
-   link status and training flags              clk_link, clk_core                 two-stage, short running counts one clk_core period
+   link status and training flags              clk_link, clk_core                 two-stage, short running        one clk_core period
+                                                                                  counts
    link reset seen by the trained flag         rst_link_n, clk_core               three-stage                     one clk_core period
    MEP transmit buffer, 4 instances            clk_core, clk_eth                  Gray pointers                   one clk_eth period
    MEP sent reports, 4 instances               clk_eth, clk_core                  held-word handshake             one clk_core period
@@ -915,19 +942,19 @@ all four regions.
 
 .. table:: Plane lane, one per plane
 
-   ==============  ===  =====  ==============================================
-   Signal          Dir  Width  Meaning
-   ==============  ===  =====  ==============================================
-   lane_valid      out  1
-   lane_ready      in   1
-   lane_kind       out  2      0 start, 1 hits, 2 cluster entry, 3 end
-   lane_regions    out  4      start: regions present
-   lane_count      out  2      hits: number of hits in this beat, 1 or 2
-   lane_addr0/1    out  19     hits: plane address, lane 0 the later hit
-   lane_region_end out  1      hits: last beat of a region
-   lane_step       out  13     cluster entry: step in hits (0 for the first)
-   lane_size       out  13     cluster entry: hit count
-   ==============  ===  =====  ==============================================
+   ===============  ===  =====  ==============================================
+   Signal           Dir  Width  Meaning
+   ===============  ===  =====  ==============================================
+   lane_valid       out  1
+   lane_ready       in   1
+   lane_kind        out  2      0 start, 1 hits, 2 cluster entry, 3 end
+   lane_regions     out  4      start: regions present
+   lane_count       out  2      hits: number of hits in this beat, 1 or 2
+   lane_addr0/1     out  19     hits: plane address, lane 0 the later hit
+   lane_region_end  out  1      hits: last beat of a region
+   lane_step        out  13     cluster entry: step in hits (0 for the first)
+   lane_size        out  13     cluster entry: hit count
+   ===============  ===  =====  ==============================================
 
 13.5 Tree Encoder to Packer
 ---------------------------
@@ -995,7 +1022,9 @@ The packer keeps each bank's write and free pointers. The MAC's transmit path
 reports each MEP it took with one ``sent_valid`` after the frame's FCS,
 header-only MEPs included, and sends in the order offered, so the length of
 each sent MEP is replayed from a queue of the offered lengths and the packer
-then frees it.
+then frees it. The MEPs taken but not yet reported sent are kept in
+``clk_core`` and survive a ``clk_eth`` reset, after which they are sent again
+(Section 9.1).
 The packer offers each ready MEP to its MAC with ``mep_valid``, ``mep_addr``
 and ``mep_words`` once it is closed and credited, and the MAC sends MEPs in
 the order offered.
@@ -1087,7 +1116,9 @@ recorded in the budget run record under ``runs/model``).
    load at which four ports run full            124% / 116%        model, 8,000 / 1,472-byte MEPs
    longest event build at full load             77.8 us            model, window 102.4 us
    store write rate                             5.12 Gb/s          one 64-bit word per 80 MHz cycle
-   store high mark                              96 KB              128 KB less the 32 KB in-flight reserve
+   store high mark                              96 KB at most      128 KB less the 32 KB in-flight reserve,
+                                                                   which is counted in whole MEPs, so
+                                                                   throttle can rise earlier (Section 9.3)
    ===========================================  =================  ============================================
 
 Every budget is met on the reference traffic. The 1,472-byte option carries
