@@ -9,7 +9,10 @@ SYN_OUT   ?= $(BUILD)/synth
 
 .PHONY: pnr pnr-seeds
 
+# The records are written whatever nextpnr finds, and the verdict is read
+# from their status files on every call, so a failed run never looks done.
 pnr: $(PNR_OUT)/summary.txt
+	@python3 scripts/pnr_verdict.py $(PNR_OUT)
 
 # No allow-fail or allow-unconstrained option is given, so a missed clock
 # stops nextpnr with an error; the summary is still written from its log.
@@ -26,9 +29,14 @@ $(PNR_OUT)/summary.txt: $(SYN_OUT)/hub_top.json constraints/hub_pins.lpf constra
 	python3 scripts/placement_map.py $(PNR_OUT)/placed.svg $(PNR_OUT)/map.svg "hub_top, seed $(PNR_SEED)"
 	rsvg-convert -w 800 $(PNR_OUT)/map.svg -o $(PNR_OUT)/placement.png
 
-# The committed seed and three others, side by side, one core each
-pnr-seeds: $(SYN_OUT)/hub_top.json
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+# The committed seed and three others, side by side, one core each. A
+# release needs the committed seed and at least one of the others.
+PNR_OTHER := $(filter-out $(PNR_SEED),1 2 3 4)
 
-pnr-seed-%:
-	$(MAKE) pnr PNR_SEED=$*
+pnr-seeds: $(SYN_OUT)/hub_top.json
+	-$(MAKE) -k -j4 $(addprefix pnr-records-,$(PNR_SEED) $(PNR_OTHER))
+	python3 scripts/pnr_verdict.py --release $(BUILD)/pnr/seed$(PNR_SEED) \
+	  $(foreach seed,$(PNR_OTHER),$(BUILD)/pnr/seed$(seed))
+
+pnr-records-%:
+	$(MAKE) $(BUILD)/pnr/seed$*/summary.txt PNR_SEED=$*

@@ -6,8 +6,9 @@
 run and prints the figures kept in runs/: utilization, achieved frequency
 of every clock against its own requirement, hold, the worst paths and the
 routed delays between clock domains. Exits 1 when a clock misses its
-requirement or a hold violation is reported, and 2 when a figure cannot be
-read, so an unparsed report is never a pass."""
+requirement, a hold violation is reported or a required clock is missing
+from the report, and 2 when a figure cannot be read, so an unparsed report
+is never a pass."""
 
 import json
 import re
@@ -18,6 +19,8 @@ REQUIRED = {
     "clk_bx": 40.0,
     "clk_link": 160.0,
     "clk_core": 80.0,
+    "core_switch.timing_clock": 80.0,
+    "core_switch.local_clock": 80.0,
     "clk_eth": 125.0,
     "clk_eth_90": 125.0,
     "clk_ctrl": 62.5,
@@ -34,6 +37,7 @@ RESOURCES = ("TRELLIS_SLICE", "TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "EHXPLLL",
 
 
 def clock_key(name):
+    name = name.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
     for key in REQUIRED:
         if name == key or name.endswith("." + key) or name.endswith("$" + key):
             return key
@@ -90,8 +94,15 @@ def main():
         if verdict != "met":
             status = max(status, 1)
         print(f"  {name:24s} {achieved:8.2f} MHz  required {REQUIRED[key]:6.1f}  {verdict}")
+    # A clock without a figure passes only where nextpnr says that it has no
+    # interior paths; any other absence fails.
+    idle = {clock_key(name) for name in re.findall(r"Clock '([^']+)' has no interior paths", log)}
     for key in sorted(set(REQUIRED) - seen):
-        print(f"  {key:24s} not in the report (no path or not a clock)")
+        if key in idle:
+            print(f"  {key:24s} no interior paths")
+        else:
+            print(f"  {key:24s} MISSING from the report")
+            status = max(status, 1)
 
     hold = re.findall(r"(\d+) Hold/min time violations", log)
     violations = sum(int(count) for count in hold)
