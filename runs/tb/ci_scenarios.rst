@@ -93,3 +93,47 @@ longer restarts the supervisor, which removed most of the domain_resets
 losses; the rest follow the clk_eth reset. The timing_loss fragment was
 traced to a link whose front end sent no comma for 42 us after the link
 reset, so the link realigned after the event-ID reset.
+
+5 Listed Misses by Check
+========================
+
+A listed miss used to excuse every failed check of its scenario. In commit
+79e40f3 the scenario ``domain_resets`` was split into one scenario per
+domain reset and ``timing_loss`` into one per kind of loss, and each line of
+``tests/known_misses.tsv`` now names its scenario and its check. The nine new
+scenarios were run with the testbench built from commit 3150583, whose RTL
+and bench models are those of 79e40f3, with ``--zero-init --jobs 6``, in 1
+minute 42 seconds. The results are below.
+
+.. table:: Split scenarios, RTL of commit 3150583
+
+   ================  ==============================  ===============================================
+   Scenario          Failed checks                   Seen
+   ================  ==============================  ===============================================
+   reset_bx          none
+   reset_link        none
+   reset_core        none
+   reset_eth         Ethernet, IPv4 and UDP          a register response on port 0 that the control
+                                                     host no longer awaits
+   reset_rx0         Ethernet, IPv4 and UDP          the same
+   reset_ctrl        every event exactly once, MEP   971 of 5,915 events missing, FCS errors on
+                     headers, Ethernet               ports 0 and 3
+   timing_stop_high  records bit-exact               one record short of a fragment, as before
+   timing_stop_low   records bit-exact               the same
+   timing_slow       records bit-exact, every event  261 records flag link 6 missing after the
+                     exactly once                    event-ID reset, six events never arrive
+   ================  ==============================  ===============================================
+
+The clk_eth reset lost no record in this run, unlike the combined scenario,
+where it cut the MEPs in transmission. The clk_ctrl, port 0 receive and
+slowed-clock failures were hidden by the scenario-wide listing before. The
+registers document states that ``phy_reset_n`` is low during a clk_ctrl
+reset, which would explain the cut frames; this was not confirmed.
+
+``scripts/tb_verdict.py`` was run on this output with planted lists. With
+the ``reset_eth`` line removed it reported ``FAILED reset_eth, Ethernet,
+IPv4 and UDP`` and exited 1. With a line added for the passing check ``MEP
+headers`` of ``reset_bx`` it reported ``passes now, remove its listed miss``
+and exited 1. With the ``timing_slow`` line moved from ``every event exactly
+once`` to ``MEP headers`` it failed on both. A line without its reason
+exited 2.
