@@ -24,7 +24,7 @@ TB_COV_DATA  := $(TB_OUT)/coverage_data
 # process and a thread pool does not survive a fork. Scenarios run TB_JOBS
 # at a time instead.
 TB_VFLAGS := --cc --exe --build -j 2 --top-module hub_top --prefix Vhub_top \
-             -DSIMULATION --x-assign unique --x-initial unique --threads 1 \
+             -DSIMULATION -DBENCH_CLOCKS --x-assign unique --x-initial unique --threads 1 \
              -Wno-fatal -Wno-lint -Wno-style \
              -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/tests/top" \
              -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \

@@ -23,9 +23,10 @@ module link_input_cell #(
     // DELAYF step of 25 ps nominal, not checked against the data sheet.
 
 `ifdef SIMULATION
+`ifdef BENCH_CLOCKS
 
     // -------------------------------------------------------------------------
-    // Behavioural model
+    // Bench-driven model
     // -------------------------------------------------------------------------
 
     localparam int TAP_WIDTH = $clog2(TAPS);
@@ -69,6 +70,58 @@ module link_input_cell #(
     always_ff @(posedge clk)
         data <= {fall_bit, rise_bit};
 
+`else
+
+    // -------------------------------------------------------------------------
+    // Timed model
+    // -------------------------------------------------------------------------
+
+    localparam int TAP_WIDTH = $clog2(TAPS);
+
+    logic [TAP_WIDTH-1:0] tap;
+    logic                 move_last;
+    logic                 delayed;
+    logic                 rise_bit;
+    logic                 fall_bit;
+
+    initial begin
+        tap       = '0;
+        move_last = 1'b0;
+        delayed   = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        move_last <= delay_move;
+
+        if (!delay_load_n)
+            tap <= '0;
+        else if (delay_move && !move_last) begin
+            if (delay_direction && tap != '0)
+                tap <= tap - 1'b1;
+            else if (!delay_direction && tap != TAP_WIDTH'(TAPS - 1))
+                tap <= tap + 1'b1;
+        end
+    end
+
+    assign delay_limit = delay_direction ? tap == '0 : tap == TAP_WIDTH'(TAPS - 1);
+
+    // Transport delay, so a bit shorter than the delay still passes. The
+    // delay is only known at run time, hence the lint waiver.
+    /* verilator lint_off ZERODLY */
+    always @(pad)
+        delayed <= #(tap * TAP_STEP_PS * 1ps) pad;
+    /* verilator lint_on ZERODLY */
+
+    always_ff @(posedge clk)
+        rise_bit <= delayed;
+
+    always_ff @(negedge clk)
+        fall_bit <= delayed;
+
+    always_ff @(posedge clk)
+        data <= {fall_bit, rise_bit};
+
+`endif
 `else
 
     // -------------------------------------------------------------------------
