@@ -31,6 +31,11 @@ module async_fifo #(
     // pointer never jumps while the other side is looking at it. A write
     // reset only stops writing. The pointers and the hold handshake take no
     // reset at all and start from their power-up value of zero.
+    //
+    // Each reset is sampled once (wr_live, rd_live) before it decides a
+    // pointer move, because a reset falling near a clock edge could
+    // otherwise move some pointer registers and not others. The FIFO thus
+    // sees each reset one cycle late.
 
     localparam int PTR_WIDTH = ADDR_WIDTH + 1;
 
@@ -101,13 +106,18 @@ module async_fifo #(
     logic [2:0]           lower_equal;
     logic                 full;
     logic                 write;
+    logic                 wr_live;
+
+    always_ff @(posedge wr_clk)
+        wr_live <= wr_rst_n;
 
     assign full_pattern = {~wr_side_rd_gray[PTR_WIDTH-1 -: 2], wr_side_rd_gray[PTR_WIDTH-3:0]};
-    assign wr_ready     = wr_rst_n && !held && !full;
+    assign wr_ready     = wr_live && !held && !full;
     assign wr_held      = held;
     assign write        = wr_valid && wr_ready;
 
     initial begin
+        wr_live        = 1'b0;
         wr_gray_ahead  = PTR_WIDTH'(1);
         wr_gray_beyond = PTR_WIDTH'(3);
         upper_equal    = '0;
@@ -188,15 +198,20 @@ module async_fifo #(
     logic                 empty;
     logic [PTR_WIDTH-1:0] rd_gray_ahead;
     logic [PTR_WIDTH-1:0] rd_side_wr_binary;
+    logic                 rd_live;
 
     initial begin
+        rd_live       = 1'b0;
         rd_state      = RD_REQUEST;
         again         = 1'b0;
         empty         = 1'b1;
         rd_gray_ahead = PTR_WIDTH'(1);
     end
 
-    assign stop          = !rd_rst_n || rd_flush;
+    always_ff @(posedge rd_clk)
+        rd_live <= rd_rst_n;
+
+    assign stop          = !rd_live || rd_flush;
     assign fetch         = rd_state == RD_RUN && !stop && !empty && (!rd_valid || rd_ready);
     assign rd_flush_done = rd_state == RD_DONE;
 
@@ -211,7 +226,7 @@ module async_fifo #(
             RD_REQUEST: begin
                 hold_request <= 1'b1;
                 settle       <= '0;
-                if (rd_side_held && rd_rst_n)
+                if (rd_side_held && rd_live)
                     rd_state <= RD_CLEAR;
             end
 
@@ -226,16 +241,16 @@ module async_fifo #(
             RD_RELEASE:
                 if (!rd_side_held) begin
                     again    <= 1'b0;
-                    if (again || !rd_rst_n)
+                    if (again || !rd_live)
                         rd_state <= RD_REQUEST;
                     else
                         rd_state <= RD_DONE;
-                end else if (!rd_rst_n) begin
+                end else if (!rd_live) begin
                     again    <= 1'b1;
                 end
 
             RD_DONE:
-                if (!rd_rst_n)
+                if (!rd_live)
                     rd_state <= RD_REQUEST;
                 else if (!rd_flush)
                     rd_state <= RD_RUN;

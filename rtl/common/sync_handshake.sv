@@ -25,6 +25,11 @@ module sync_handshake #(
     // request. A destination in reset refuses the request instead of
     // delivering it. The source learns of a destination reset through its
     // own synchronizer, because the destination clock may be stopped.
+    //
+    // Each reset is sampled once (src_live, dst_live) before it decides
+    // anything, because a reset falling near a clock edge could otherwise be
+    // seen by some handshake registers and not by others. The handshake
+    // thus sees each reset one cycle late.
 
     typedef enum logic [2:0] {
         SRC_IDLE,
@@ -40,14 +45,18 @@ module sync_handshake #(
     logic             src_answer;
     logic             src_refused;
     logic             src_dst_down;
+    logic             src_live;
 
     logic             dst_request;
+    logic             dst_live;
     logic             acknowledge;
     logic             refused;
     logic             offered;
 
     initial begin
         src_state   = SRC_IDLE;
+        src_live    = 1'b0;
+        dst_live    = 1'b0;
         request     = 1'b0;
         acknowledge = 1'b0;
         refused     = 1'b0;
@@ -70,7 +79,10 @@ module sync_handshake #(
     // standing (SRC_DETACHED) until the destination answers it, which it
     // does when its clock runs again. Such a word can still be delivered if
     // the destination leaves reset before it decides.
-    assign src_ready = src_rst_n &&
+    always_ff @(posedge src_clk)
+        src_live <= src_rst_n;
+
+    assign src_ready = src_live &&
                        ((src_state == SRC_IDLE && !src_answer) ||
                         (src_dst_down && src_state != SRC_REQUEST && src_state != SRC_SETTLE));
 
@@ -135,7 +147,10 @@ module sync_handshake #(
         .q     (dst_request)
     );
 
-    assign dst_valid = offered && dst_rst_n;
+    always_ff @(posedge dst_clk)
+        dst_live <= dst_rst_n;
+
+    assign dst_valid = offered && dst_live;
 
     always_ff @(posedge dst_clk) begin
         if (!dst_request) begin
@@ -145,7 +160,7 @@ module sync_handshake #(
         end else if (!acknowledge) begin
             if (refused) begin
                 acknowledge <= 1'b1;
-            end else if (!dst_rst_n) begin
+            end else if (!dst_live) begin
                 offered     <= 1'b0;
                 refused     <= 1'b1;
             end else if (!offered) begin

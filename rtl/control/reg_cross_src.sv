@@ -125,22 +125,34 @@ module reg_cross_src #(
             waiting <= 1'b1;
         end else if (waiting) begin
             if (mine && phase == POSTED && answer_seen) begin
-                done          <= 1'b1;
-                done_status   <= cross_refused ? STATUS_RESET : STATUS_DONE;
-                done_response <= cross_response;
-                waiting       <= 1'b0;
-                mine          <= 1'b0;
+                done    <= 1'b1;
+                waiting <= 1'b0;
+                mine    <= 1'b0;
             end else if (!mine && target_down) begin
-                done        <= 1'b1;
-                done_status <= STATUS_RESET;
-                waiting     <= 1'b0;
+                done    <= 1'b1;
+                waiting <= 1'b0;
             end else if (give_up) begin
-                done        <= 1'b1;
-                done_status <= STATUS_TIMEOUT;
-                waiting     <= 1'b0;
-                mine        <= 1'b0;
+                done    <= 1'b1;
+                waiting <= 1'b0;
+                mine    <= 1'b0;
             end else if (post) begin
                 mine <= 1'b1;
+            end
+        end
+    end
+
+    // The status and response are loaded without looking at rst_n, so that a
+    // reset falling near the edge cannot load them apart from done. They are
+    // read only with done.
+    always_ff @(posedge clk) begin
+        if (waiting) begin
+            if (mine && phase == POSTED && answer_seen) begin
+                done_status   <= cross_refused ? STATUS_RESET : STATUS_DONE;
+                done_response <= cross_response;
+            end else if (!mine && target_down) begin
+                done_status   <= STATUS_RESET;
+            end else if (give_up) begin
+                done_status   <= STATUS_TIMEOUT;
             end
         end
     end
