@@ -103,7 +103,7 @@ module packer_credit (
     assign newer_grant = !ahead[31] && ahead[6:0] >= taken_available;
     assign newer_epoch = !epoch_step[15] && epoch_step != '0;
 
-    // The first grant after reset sets the epoch whatever its value.
+    // The first grant after configuration sets the epoch whatever its value.
     assign reject_old = taken && known && epoch_step[15];
     assign reject_far = taken && !reject_old && far;
     assign accept     = taken && !reject_old && !far
@@ -113,29 +113,32 @@ module packer_credit (
     // Update
     // -------------------------------------------------------------------------
 
+    // The credit state has no reset. A host is never told of a core reset, so
+    // the numbering goes on from where it was and the MEPs lost in the reset
+    // keep their numbers used. Only configuration clears it.
+    initial begin
+        next_seq   = '0;
+        host_epoch = '0;
+        known      = 1'b0;
+        available  = '0;
+    end
+
     // A send in the cycle of the update, or in the one before it, is folded
     // into the new credit, so a grant is never lost beside a send and a send
     // never outruns the grant it was offered on.
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n) begin
-            next_seq   <= '0;
-            host_epoch <= '0;
-            known      <= 1'b0;
-            available  <= '0;
-        end else begin
-            next_seq <= next_seq + 32'(send);
-            if (accept) begin
-                host_epoch <= taken_epoch;
-                known      <= 1'b1;
-                if (ahead[31])
-                    available <= 7'd0;
-                else if (send || taken_send)
-                    available <= ahead[6:0];
-                else
-                    available <= ahead[6:0] + 7'd1;
-            end else if (send && available != 7'd0) begin
-                available <= available - 7'd1;
-            end
+        next_seq <= next_seq + 32'(send);
+        if (accept) begin
+            host_epoch <= taken_epoch;
+            known      <= 1'b1;
+            if (ahead[31])
+                available <= 7'd0;
+            else if (send || taken_send)
+                available <= ahead[6:0];
+            else
+                available <= ahead[6:0] + 7'd1;
+        end else if (send && available != 7'd0) begin
+            available <= available - 7'd1;
         end
     end
 
