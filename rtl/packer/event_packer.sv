@@ -278,6 +278,7 @@ module event_packer #(
         .free_valid      (free_valid),
         .free_words      (free_words),
         .bank_free       (bank_free),
+        .capacity        (capacity),
         .host_usable     (host_usable),
         .host_starved    (host_starved),
         .throttle        (throttle),

@@ -44,6 +44,7 @@ module packer_dispatch (
     output logic [3:0]       free_valid,
     output logic [3:0][10:0] free_words,
     input  logic [3:0][12:0] bank_free,
+    input  logic [9:0]       capacity,
 
     output logic [3:0]       host_usable,
     output logic [3:0]       host_starved,
@@ -361,36 +362,82 @@ module packer_dispatch (
     // Throttle
     // =========================================================================
 
-    // Raised below 4,096 words (32 KB) and released above 6,144 words (48 KB).
-    // The usable free space is summed one bank per cycle, so the total is at
-    // most eight cycles old.
-    logic [1:0]  sum_bank;
-    logic [12:0] addend;
-    logic [14:0] sum;
-    logic [14:0] free_total;
+    // The room of a usable bank is the space of the whole MEPs that can still
+    // open in it. The builder opens a MEP only where the capacity rounded up
+    // to 64 words is free (1,024 or 192 words), and a MEP takes at most the
+    // capacity, so the room is found by taking the capacity off the free
+    // space while the opening size remains, one MEP per cycle.
+    logic [10:0] opening;
+
+    always_ff @(posedge clk_core)
+        opening <= {5'(capacity[9:6]) + 5'(capacity[5:0] != '0), 6'd0};
+
+    // A bank takes one cycle per MEP of room and one more, so a scan of the
+    // four banks lasts at most 20 cycles (92 with the small MEP) and the
+    // total is at most two scans old.
+    logic [1:0]  scan_bank;
+    logic [1:0]  load_bank;
+    logic [12:0] rest;
+    logic        fits;
+    logic        load_usable;
+    logic        load_empty;
+    logic [14:0] room_sum;
+    logic        scan_usable;
+    logic        scan_empty;
+    logic [14:0] room_total;
+    logic        any_usable;
+    logic        all_empty;
 
     assign host_usable = host_enable & phy_up & ~host_starved;
-    assign addend      = host_usable[sum_bank] ? bank_free[sum_bank] : 13'd0;
+    assign fits        = rest >= 13'(opening);
+    assign load_bank   = scan_bank + 2'd1;
+    assign load_usable = host_usable[load_bank];
+    assign load_empty  = !load_usable || bank_free[load_bank][12];
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            sum_bank   <= '0;
-            sum        <= '0;
-            free_total <= '0;
-            throttle   <= 1'b1;
+            scan_bank   <= 2'd3;
+            rest        <= '0;
+            room_sum    <= '0;
+            scan_usable <= 1'b0;
+            scan_empty  <= 1'b1;
+            room_total  <= '0;
+            any_usable  <= 1'b0;
+            all_empty   <= 1'b1;
+        end else if (fits) begin
+            rest     <= rest - 13'(capacity);
+            room_sum <= room_sum + 15'(capacity);
         end else begin
-            sum_bank <= sum_bank + 2'd1;
-            if (sum_bank == 2'd0) begin
-                sum        <= 15'(addend);
-                free_total <= sum;
+            scan_bank <= load_bank;
+            rest      <= load_usable ? bank_free[load_bank] : 13'd0;
+            if (load_bank == 2'd0) begin
+                room_sum    <= '0;
+                scan_usable <= load_usable;
+                scan_empty  <= load_empty;
+                room_total  <= room_sum;
+                any_usable  <= scan_usable;
+                all_empty   <= scan_empty;
             end else begin
-                sum <= sum + 15'(addend);
+                scan_usable <= scan_usable || load_usable;
+                scan_empty  <= scan_empty && load_empty;
             end
-            if (free_total[14:12] == 3'b000)
-                throttle <= 1'b1;
-            else if (free_total[14:13] != 2'b00 || free_total[12:11] == 2'b11 && free_total[10:0] != '0)
-                throttle <= 1'b0;
         end
+    end
+
+    // Raised below 4,096 words of room (32 KB) and released at 6,144 words
+    // (48 KB). One usable bank never holds 4,096 words of room, so throttle
+    // is also released once every usable bank is empty.
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n)
+            throttle <= 1'b1;
+        else if (!any_usable)
+            throttle <= 1'b1;
+        else if (all_empty)
+            throttle <= 1'b0;
+        else if (room_total < 15'd4096)
+            throttle <= 1'b1;
+        else if (room_total >= 15'd6144)
+            throttle <= 1'b0;
     end
 
 endmodule
