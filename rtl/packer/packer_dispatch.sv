@@ -308,51 +308,81 @@ module packer_dispatch (
     // Starvation
     // =========================================================================
 
-    // One timer divides the starvation time into quarters. A host without
-    // credit for five quarter marks, between 1 and 1.25 starvation times, is
-    // starved, and it gets a header-only MEP every four marks after that.
-    logic [17:0]     quarter_left;
-    logic            quarter;
-    logic [3:0][2:0] dry;
-    logic            unused_fraction;
+    // Each host counts the ticks it spends without credit and compares the
+    // count with the current starvation time, so a written value applies
+    // from the next tick. The count starts again at every header-only MEP
+    // it raises. With a starvation time of 0 no host is skipped, and one
+    // without credit still gets a header-only MEP every 1,024 us, because a
+    // restarted host grants nothing until it has seen one.
+    logic starve_never;
+    logic [19:0] starve_limit;
 
-    assign unused_fraction = ^starve_time[1:0];
+    always_ff @(posedge clk_core) begin
+        starve_never <= starve_time == '0;
+        starve_limit <= starve_time == '0 ? 20'd1024 : starve_time;
+    end
+
+    // The four counts circulate through one incrementer and one comparator,
+    // which serve the host in dry[3] and write it back into dry[0]. A tick
+    // is noted per host and counted at the host's next turn, at most four
+    // cycles later, and a credit seen since the last turn starts the count
+    // again. A count holds the value the next tick will make, so it starts
+    // from 1 and is compared with the starvation time itself.
+    logic [3:0][19:0] dry;
+    logic [1:0]       dry_host;
+    logic [3:0]       dry_tick;
+    logic [3:0]       dry_credit;
+    logic             turn_credit;
+    logic             turn_tick;
+    logic             turn_done;
+
+    assign turn_credit = dry_credit[dry_host] || credited[dry_host];
+    assign turn_tick   = dry_tick[dry_host] && !turn_credit;
+    assign turn_done   = turn_tick && dry[3] >= starve_limit;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            quarter_left  <= '0;
-            quarter       <= 1'b0;
-            dry           <= '0;
+            dry           <= {4{20'd1}};
+            dry_host      <= '0;
+            dry_tick      <= '0;
+            dry_credit    <= '0;
             host_starved  <= '0;
             hello         <= '0;
             count_starved <= '0;
         end else begin
-            quarter <= 1'b0;
-            if (tick) begin
-                if (quarter_left == '0) begin
-                    quarter_left <= starve_time[19:2];
-                    quarter      <= starve_time[19:2] != '0;
-                end else begin
-                    quarter_left <= quarter_left - 18'd1;
-                end
-            end
+            dry[3:1] <= dry[2:0];
+            if (turn_credit || turn_done)
+                dry[0] <= 20'd1;
+            else if (turn_tick)
+                dry[0] <= dry[3] + 20'd1;
+            else
+                dry[0] <= dry[3];
+            dry_host <= dry_host + 2'd1;
 
             for (int h = 0; h < 4; h++) begin
+                if (tick)
+                    dry_tick[h] <= 1'b1;
+                else if (dry_host == 2'(h))
+                    dry_tick[h] <= 1'b0;
+
+                if (credited[h])
+                    dry_credit[h] <= 1'b1;
+                else if (dry_host == 2'(h))
+                    dry_credit[h] <= 1'b0;
+
                 if (transfer[h] && offer_hello)
                     hello[h] <= 1'b0;
-                if (credited[h]) begin
-                    dry[h]          <= '0;
+
+                if (credited[h] || starve_never)
                     host_starved[h] <= 1'b0;
-                end else if (quarter) begin
-                    if (dry[h] == (host_starved[h] ? 3'd3 : 3'd4)) begin
-                        dry[h]           <= '0;
+
+                if (turn_done && dry_host == 2'(h)) begin
+                    if (!starve_never) begin
                         host_starved[h]  <= 1'b1;
                         count_starved[h] <= count_starved[h] + 16'(!host_starved[h]);
-                        if (host_enable[h] && phy_up[h])
-                            hello[h] <= 1'b1;
-                    end else begin
-                        dry[h] <= dry[h] + 3'd1;
                     end
+                    if (host_enable[h] && phy_up[h])
+                        hello[h] <= 1'b1;
                 end
             end
         end
