@@ -314,7 +314,7 @@ module packer_dispatch (
     // it raises. With a starvation time of 0 no host is skipped, and one
     // without credit still gets a header-only MEP every 1,024 us, because a
     // restarted host grants nothing until it has seen one.
-    logic starve_never;
+    logic        starve_never;
     logic [19:0] starve_limit;
 
     always_ff @(posedge clk_core) begin
