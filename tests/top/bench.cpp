@@ -568,6 +568,9 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
                          static_cast<uint32_t>(std::stoul(w[2], nullptr, 0)), true, "step");
     } else if (verb == "domain_reset" && w.size() == 2) {
         domain_reset(w[1]);
+    } else if (verb == "restart" || verb == "hold" || verb == "expect_header_only" || verb == "expect_drained") {
+        const std::string problem = host_step(a);
+        return problem.empty() ? "" : scenario.file + ":" + std::to_string(a.line) + ": " + problem;
     } else if (verb == "falsify" && w.size() == 2 && (w[1] == "record" || w[1] == "event")) {
         checker_->falsify(w[1]);
     } else {
@@ -610,10 +613,11 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         host->config.window = s.window;
         host->config.grant_delay_us = s.grant_delay_us;
         host->on_mep = [&checker, host, n](const std::vector<uint8_t>& payload, bool lost, int64_t) {
-            checker.mep(n, payload, lost, host->config.epoch);
+            checker.mep(n, payload, lost, host->mep_epoch);
         };
         host->error = [&checker, n](const std::string& e) { checker.frames.error("port " + std::to_string(n) + " " + e); };
     }
+    setup_hosts(s);
 
     // traffic
     TrafficConfig traffic;
@@ -646,6 +650,7 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
     // first event-ID reset, then beam
     event_id_reset();
     const int64_t start = now_;
+    traffic_start_ = start;
     const uint64_t crossings_before = frontends_.crossings();
     const uint64_t fragments_before = frontends_.fragments_sent();
     frontends_.set_beam(true);
@@ -683,6 +688,8 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
     }
 
     checker.finish(results);
+
+    host_checks(results);
 
     if (registers_.errors() > 0 || std::any_of(actions.begin(), actions.end(),
                                                [](const Action& a) { return a.words[0] == "domain_reset"; }))
@@ -735,6 +742,126 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
     results.push_back(timing_.result(""));
     if (setup.errors())
         results.push_back(setup.result(""));
+}
+
+// =============================================================================
+// Host and credit cases
+// =============================================================================
+
+void Bench::setup_hosts(const Scenario& s)
+{
+    host_checks_ = s.strict_hosts || s.hosts_wait;
+    for (const Action& a : s.actions)
+        host_checks_ = host_checks_ || a.words[0] == "restart" || a.words[0] == "hold" ||
+                       a.words[0] == "expect_header_only" || a.words[0] == "expect_drained";
+
+    for (unsigned n = 0; n < 4; ++n) {
+        Host& host = *hosts_[n];
+        host.config.strict = s.strict_hosts;
+        if (s.strict_hosts)
+            host.config.refresh_us = 0.0;
+        host.rule_error = [this, n](const std::string& e) { credits_.error("port " + std::to_string(n) + " " + e); };
+
+        // The hosts have been silent since power-up, so a hub that never
+        // had a grant is only reached while no host has sent one.
+        if (!s.hosts_wait)
+            host.start();
+        else if (host.credits_sent > 0 || host.started())
+            credits_.error("port " + std::to_string(n) + ": the host sent " + std::to_string(host.credits_sent) +
+                           " credit messages before the scenario, so the hub is not in its power-up state");
+    }
+}
+
+std::string Bench::host_step(const Action& a)
+{
+    const auto& w = a.words;
+    auto port = [&](size_t i) { return static_cast<unsigned>(std::stoul(w[i])); };
+    const double at = static_cast<double>(now_ - traffic_start_) / kMicrosecond;
+
+    if (w[0] == "restart" && w.size() == 2 && port(1) < 4) {
+        hosts_[port(1)]->restart(now_);
+    } else if (w[0] == "hold" && w.size() == 3 && port(1) < 4 && (w[2] == "on" || w[2] == "off")) {
+        hosts_[port(1)]->hold(w[2] == "on");
+    } else if (w[0] == "hold" && w.size() == 3 && port(1) < 4) {
+        hosts_[port(1)]->hold(true, now_ + static_cast<int64_t>(std::stod(w[2]) * kMicrosecond));
+    } else if (w[0] == "expect_header_only" && (w.size() == 3 || w.size() == 5) && port(1) < 4) {
+        HeaderOnlyWatch watch{port(1), now_, std::stod(w[2]), 0.0, 1};
+        if (w.size() == 5) {
+            watch.period_us = std::stod(w[3]);
+            watch.count = static_cast<unsigned>(std::stoul(w[4]));
+        }
+        header_only_watches_.push_back(watch);
+    } else if (w[0] == "expect_drained" && w.size() == 2) {
+        const uint64_t least = std::stoull(w[1]);
+        if (checker_->outstanding() > 0)
+            credits_.error("at " + text("%.1f", at) + " us " + std::to_string(checker_->outstanding()) +
+                           " expected events have not arrived");
+        for (unsigned n = 0; n < 4; ++n)
+            if (hosts_[n]->meps < least)
+                credits_.error("at " + text("%.1f", at) + " us port " + std::to_string(n) + " has consumed " +
+                               std::to_string(hosts_[n]->meps) + " MEPs, fewer than the " + std::to_string(least) +
+                               " the case needs");
+    } else {
+        return "unknown host step";
+    }
+    return "";
+}
+
+// Header-only MEPs expected after a step: the first within its time, the
+// others each one period after the one before, within 10 % and 1 us.
+void Bench::host_checks(std::vector<CheckResult>& results)
+{
+    if (!host_checks_)
+        return;
+    auto since = [&](int64_t time) { return text("%.1f", static_cast<double>(time - traffic_start_) / kMicrosecond); };
+
+    for (const HeaderOnlyWatch& watch : header_only_watches_) {
+        const std::vector<int64_t>& times = hosts_[watch.port]->header_only_times;
+        const std::string port = "port " + std::to_string(watch.port);
+        const int64_t deadline = watch.from + static_cast<int64_t>(watch.first_us * kMicrosecond);
+        auto first = std::lower_bound(times.begin(), times.end(), watch.from);
+        if (first == times.end() || *first > deadline) {
+            if (now_ < deadline)
+                credits_.error(port + ": the run ended at " + since(now_) + " us, before the header-only MEP due by " +
+                               since(deadline) + " us, so the check cannot decide");
+            else
+                credits_.error(port + ": no header-only MEP from " + since(watch.from) + " us to " + since(deadline) +
+                               " us" + (first == times.end() ? "" : ", the next at " + since(*first) + " us"));
+            continue;
+        }
+        const int64_t low = static_cast<int64_t>((0.9 * watch.period_us - 1.0) * kMicrosecond);
+        const int64_t high = static_cast<int64_t>((1.1 * watch.period_us + 1.0) * kMicrosecond);
+        for (unsigned k = 1; k < watch.count; ++k) {
+            const auto previous = first + (k - 1);
+            const auto next = first + k;
+            if (next == times.end()) {
+                const bool open = now_ < *previous + high;
+                credits_.error(port + ": header-only MEP " + std::to_string(k + 1) + " of " +
+                               std::to_string(watch.count) + " after " + since(*previous) + " us " +
+                               (open ? "not seen before the run ended, so the check cannot decide"
+                                     : "never came, period " + text("%.1f", watch.period_us) + " us"));
+                break;
+            }
+            if (*next - *previous < low || *next - *previous > high) {
+                credits_.error(port + ": header-only MEPs at " + since(*previous) + " and " + since(*next) +
+                               " us, expected one period of " + text("%.1f", watch.period_us) + " us apart");
+                break;
+            }
+        }
+    }
+
+    for (unsigned n = 0; n < 4; ++n) {
+        const Host& h = *hosts_[n];
+        std::string line = "port " + std::to_string(n) + ": " + std::to_string(h.header_only_times.size()) +
+                           " header-only MEPs (" + std::to_string(h.broadcast) + " broadcast), first at " +
+                           (h.header_only_times.empty() ? std::string("none") : since(h.header_only_times.front()) + " us") +
+                           ", " + std::to_string(h.late_copies) + " late copies and " +
+                           std::to_string(h.old_epoch_meps) + " MEPs of an older epoch dropped";
+        for (const int64_t time : h.restart_times)
+            line += ", restarted at " + since(time) + " us";
+        credits_.note(line);
+    }
+    results.push_back(credits_.result(""));
 }
 
 }  // namespace tb

@@ -138,6 +138,25 @@ private:
     unsigned store_max_free_ = 0;
     void watch_store();
     uint8_t hub_number_ = 0;
+
+    // =========================================================================
+    // Host and credit cases
+    // =========================================================================
+
+    struct HeaderOnlyWatch {
+        unsigned port;
+        int64_t from;
+        double first_us;
+        double period_us;
+        unsigned count;
+    };
+    void setup_hosts(const Scenario& scenario);
+    std::string host_step(const Action& action);
+    void host_checks(std::vector<CheckResult>& results);
+    Check credits_{"host credit rules"};
+    std::vector<HeaderOnlyWatch> header_only_watches_;
+    int64_t traffic_start_ = 0;
+    bool host_checks_ = false;
 };
 
 }  // namespace tb

@@ -14,6 +14,14 @@ constexpr uint16_t kPortMep      = 50000;
 constexpr uint16_t kPortCredit   = 50001;
 constexpr uint16_t kPortRegister = 50002;
 constexpr int64_t kMicrosecond   = 1000000;
+constexpr uint32_t kBroadcastIp  = 0xFFFFFFFFu;
+constexpr size_t kCopiesKept     = 256;
+
+const std::array<uint8_t, 6> kBroadcastMac = {0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF};
+
+// Serial-number order of 32-bit sequence numbers and 16-bit epochs
+bool newer(uint32_t a, uint32_t b) { return static_cast<int32_t>(a - b) > 0; }
+bool epoch_before(uint16_t a, uint16_t b) { return static_cast<int16_t>(a - b) < 0; }
 
 void put16(std::vector<uint8_t>& out, uint16_t value)
 {
@@ -201,6 +209,8 @@ void Host::send_grant(uint32_t grant, int64_t now)
     grant_ = grant;
     have_grant_ = true;
     last_grant_time_ = now;
+    if (!granted_with(config.epoch))
+        granted_epochs_.push_back(config.epoch);
     if (lose_credits_ > 0) {
         --lose_credits_;
         ++credits_lost;
@@ -244,16 +254,21 @@ void Host::tick(int64_t now)
     }
 
     // grants
-    if (!have_grant_)
-        send_grant(config.window - 1, now);
-    while (!grants_due_.empty() && grants_due_.front().time <= now) {
-        const GrantDue due = grants_due_.front();
-        grants_due_.pop_front();
-        if (due.always || static_cast<int32_t>(due.grant - grant_) > 0)
-            send_grant(due.grant, now);
+    if (held_ && held_until_ > 0 && now >= held_until_)
+        held_ = false;
+    if (!held_) {
+        if (!have_grant_ && started_)
+            send_grant(last_ + config.window, now);
+        while (!grants_due_.empty() && grants_due_.front().time <= now) {
+            const GrantDue due = grants_due_.front();
+            grants_due_.pop_front();
+            if (due.always || static_cast<int32_t>(due.grant - grant_) > 0)
+                send_grant(due.grant, now);
+        }
+        if (have_grant_ && config.refresh_us > 0 &&
+            now - last_grant_time_ > static_cast<int64_t>(config.refresh_us * kMicrosecond))
+            send_grant(grant_, now);
     }
-    if (now - last_grant_time_ > static_cast<int64_t>(config.refresh_us * kMicrosecond))
-        send_grant(grant_, now);
 
     // register requests
     if (waiting_ && now - sent_time_ > 40 * kMicrosecond) {
@@ -335,7 +350,9 @@ void Host::receive(std::vector<uint8_t>&& frame, bool lost, int64_t now)
         fail("EtherType " + std::to_string(type));
         return;
     }
-    if (!same_mac(f, own.mac))
+    // header-only MEPs go to the broadcast addresses until the port knows its host
+    const bool to_all = same_mac(f, kBroadcastMac);
+    if (!same_mac(f, own.mac) && !to_all)
         fail("IPv4 frame not sent to the host's MAC address");
 
     // IPv4
@@ -364,15 +381,15 @@ void Host::receive(std::vector<uint8_t>&& frame, bool lost, int64_t now)
         fail("IPv4 protocol " + std::to_string(ip[9]));
         return;
     }
-    if (get32(ip + 12) != hub.ip || get32(ip + 16) != own.ip)
+    if (get32(ip + 12) != hub.ip || get32(ip + 16) != (to_all ? kBroadcastIp : own.ip))
         fail("IPv4 addresses " + ip_text(get32(ip + 12)) + " to " + ip_text(get32(ip + 16)));
 
     // UDP
     const uint8_t* udp = ip + 20;
     const uint16_t source_port = get16(udp);
     const uint16_t length = get16(udp + 4);
-    if (get16(udp + 2) != own.port)
-        fail("UDP destination port " + std::to_string(get16(udp + 2)));
+    if (get16(udp + 2) != (to_all ? kPortMep : own.port))
+        fail("UDP destination port " + std::to_string(get16(udp + 2)) + (to_all ? " in a broadcast" : ""));
     if (length + 20u != total) {
         fail("UDP length " + std::to_string(length) + " in an IPv4 total of " + std::to_string(total));
         return;
@@ -380,6 +397,15 @@ void Host::receive(std::vector<uint8_t>&& frame, bool lost, int64_t now)
     if (get16(udp + 6) != 0)
         fail("UDP checksum not zero");
     const std::vector<uint8_t> payload(udp + 8, udp + length);
+    if (to_all) {
+        ++broadcast;
+        if (source_port != kPortMep || payload.size() < 8 || !(payload[3] & 1))
+            fail("broadcast frame that is not a header-only MEP");
+        else if (unicast_seen_)
+            fail("header-only MEP to the broadcast address after MEPs to the host's own address");
+    } else if (source_port == kPortMep) {
+        unicast_seen_ = true;
+    }
     if (source_port == kPortMep)
         mep(payload, lost, now);
     else if (source_port == kPortRegister && port_ == 0)
@@ -396,6 +422,13 @@ void Host::mep(const std::vector<uint8_t>& payload, bool lost, int64_t now)
         --lose_meps_;
         dropped = true;
     }
+    if (is_header_only && !lost)
+        header_only_times.push_back(now);
+    if (config.strict) {
+        strict_mep(payload, dropped, now);
+        return;
+    }
+    mep_epoch = config.epoch;
     if (on_mep)
         on_mep(payload, dropped, now);
     // a host takes no sequence number from a MEP whose header is broken
@@ -407,6 +440,7 @@ void Host::mep(const std::vector<uint8_t>& payload, bool lost, int64_t now)
 
     if (is_header_only) {
         ++header_only;
+        started_ = true;
         // a header-only MEP tells a restarted host where to grant from
         if (sequence + config.window - 1 != grant_)
             grants_due_.push_back({now + static_cast<int64_t>(config.grant_delay_us * kMicrosecond),
@@ -420,6 +454,119 @@ void Host::mep(const std::vector<uint8_t>& payload, bool lost, int64_t now)
     last_mep = now;
     grants_due_.push_back({now + static_cast<int64_t>(config.grant_delay_us * kMicrosecond), sequence + config.window,
                            false});
+}
+
+// =============================================================================
+// Host following every credit rule
+// =============================================================================
+
+bool Host::granted_with(uint16_t epoch) const
+{
+    for (const uint16_t e : granted_epochs_)
+        if (e == epoch)
+            return true;
+    return false;
+}
+
+void Host::restart(int64_t now)
+{
+    ++config.epoch;
+    started_ = false;
+    have_grant_ = false;
+    grants_due_.clear();
+    consumed_.clear();
+    restart_times.push_back(now);
+}
+
+void Host::hold(bool on, int64_t until)
+{
+    held_ = on;
+    held_until_ = until;
+}
+
+void Host::strict_mep(const std::vector<uint8_t>& payload, bool dropped, int64_t now)
+{
+    auto deliver = [&](uint16_t epoch, bool lost) {
+        mep_epoch = epoch;
+        if (on_mep)
+            on_mep(payload, lost, now);
+    };
+    auto fail = [&](const std::string& text) {
+        if (rule_error)
+            rule_error(text);
+    };
+    if (payload.size() < 24 || payload[0] != 0x01 || get16(payload.data() + 8) != payload.size()) {
+        deliver(config.epoch, dropped);
+        return;
+    }
+    const uint32_t sequence = get32(payload.data() + 4);
+    const uint16_t epoch = get16(payload.data() + 12);
+    const std::string name = "MEP " + std::to_string(sequence) + " of epoch " + std::to_string(epoch);
+
+    // The epoch of a header-only MEP is ignored, but it must still be 0
+    // before any grant was taken, or an epoch the host has granted with.
+    if (payload[3] & 1) {
+        ++header_only;
+        const bool known = epoch == 0 ? !have_record_epoch_ : granted_with(epoch);
+        deliver(known ? epoch : config.epoch, dropped);
+        if (dropped)
+            return;
+        if (!started_) {
+            last_ = sequence - 1;
+            started_ = true;
+        } else if (newer(sequence - 1, last_)) {
+            last_ = sequence - 1;
+        }
+        grants_due_.push_back({now + static_cast<int64_t>(config.grant_delay_us * kMicrosecond),
+                               last_ + config.window, true});
+        return;
+    }
+
+    // epoch of a MEP with records
+    if (have_record_epoch_ && epoch_before(epoch, record_epoch_))
+        fail(name + " after MEPs of epoch " + std::to_string(record_epoch_));
+    if (!have_record_epoch_ || epoch_before(record_epoch_, epoch))
+        record_epoch_ = epoch;
+    have_record_epoch_ = true;
+    if (epoch != config.epoch) {
+        if (granted_with(epoch) && epoch_before(epoch, config.epoch)) {
+            ++old_epoch_meps;
+            deliver(epoch, true);
+        } else {
+            deliver(config.epoch, dropped);
+        }
+        return;
+    }
+    if (!started_)
+        fail(name + " before the host's first header-only MEP");
+
+    // late copies, compared with the MEP that was consumed
+    const uint32_t crc = crc32(payload.data(), payload.size());
+    if (!newer(sequence, last_)) {
+        ++late_copies;
+        for (const auto& kept : consumed_)
+            if (kept.first == sequence && kept.second != crc)
+                fail(name + ": late copy differs from the MEP consumed");
+        return;
+    }
+    if (newer(sequence, last_ + config.window))
+        fail(name + " beyond the host's window, last consumed " + std::to_string(last_));
+    deliver(epoch, dropped);
+    if (dropped)
+        return;
+
+    // consumed, and the missing MEPs before it given up
+    last_ = sequence;
+    consumed_.push_back({sequence, crc});
+    if (consumed_.size() > kCopiesKept)
+        consumed_.pop_front();
+    ++meps;
+    bytes += payload.size();
+    if (first_mep < 0)
+        first_mep = now;
+    last_mep = now;
+    grants_due_.push_back({now + static_cast<int64_t>(config.grant_delay_us * kMicrosecond),
+                           last_ + config.window, false});
 }
 
 void Host::response(const std::vector<uint8_t>& payload)

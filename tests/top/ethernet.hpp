@@ -70,8 +70,9 @@ struct RegisterRequest {
 struct HostConfig {
     uint32_t window = 16;           // MEPs the host can hold
     double grant_delay_us = 1.0;    // from a MEP to the grant that frees it
-    double refresh_us = 50.0;       // grant repeated this often
+    double refresh_us = 50.0;       // grant repeated this often, 0 never
     uint16_t epoch = 1;
+    bool strict = false;            // late copies and older epochs dropped, window only moves on
 };
 
 class Host {
@@ -88,6 +89,12 @@ public:
     void forget_ident() { have_ident_ = false; }
     bool requests_idle() const { return requests_.empty() && !waiting_; }
 
+    // Credit rules
+    void start() { started_ = true; }
+    void restart(int64_t now);
+    void hold(bool on, int64_t until = 0);
+    bool started() const { return started_; }
+
     HostConfig config;
     Address own, hub;
     bool arp_done = false;
@@ -98,9 +105,16 @@ public:
     uint64_t credits_lost = 0;
     uint64_t bytes = 0;
     int64_t first_mep = -1, last_mep = -1;
+    uint64_t late_copies = 0;
+    uint64_t old_epoch_meps = 0;
+    uint64_t broadcast = 0;
+    std::vector<int64_t> header_only_times;
+    std::vector<int64_t> restart_times;
+    uint16_t mep_epoch = 1;  // epoch the MEP handed to on_mep must carry
 
     // checks
     std::function<void(const std::string&)> error;
+    std::function<void(const std::string&)> rule_error;
     std::function<void(const std::vector<uint8_t>& payload, bool lost, int64_t now)> on_mep;
 
 private:
@@ -108,6 +122,8 @@ private:
     void send_grant(uint32_t grant, int64_t now);
     void mep(const std::vector<uint8_t>& payload, bool lost, int64_t now);
     void response(const std::vector<uint8_t>& payload);
+    void strict_mep(const std::vector<uint8_t>& payload, bool dropped, int64_t now);
+    bool granted_with(uint16_t epoch) const;
 
     unsigned port_;
     Phy& phy_;
@@ -126,6 +142,17 @@ private:
         bool always;
     };
     std::deque<GrantDue> grants_due_;
+
+    // credit rules of a strict host
+    bool started_ = false;
+    bool held_ = false;
+    int64_t held_until_ = 0;
+    bool unicast_seen_ = false;
+    uint32_t last_ = 0xFFFFFFFFu;  // last MEP consumed or given up
+    uint16_t record_epoch_ = 0;
+    bool have_record_epoch_ = false;
+    std::vector<uint16_t> granted_epochs_;
+    std::deque<std::pair<uint32_t, uint32_t>> consumed_;  // sequence, CRC of the payload
 
     // register client, port 0
     std::deque<RegisterRequest> requests_;

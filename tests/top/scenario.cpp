@@ -86,6 +86,10 @@ std::string read_scenario(const std::string& path, Scenario& s)
             s.window = static_cast<unsigned>(value);
         } else if (key == "grant_delay" && numeric()) {
             s.grant_delay_us = value;
+        } else if (key == "host_rules" && need(2) && (w[1] == "simple" || w[1] == "strict")) {
+            s.strict_hosts = w[1] == "strict";
+        } else if (key == "host_start" && need(2) && (w[1] == "grant" || w[1] == "header_only")) {
+            s.hosts_wait = w[1] == "header_only";
         } else if (key == "at" && w.size() >= 3 && number(w[1], value)) {
             Action a;
             a.time_us = value;

@@ -32,6 +32,8 @@ struct Scenario {
     unsigned lock_hold = 0;  // 0 leaves the register at its default
     unsigned window = 16;
     double grant_delay_us = 1.0;
+    bool strict_hosts = false;  // hosts drop late copies and older epochs, no grant refresh
+    bool hosts_wait = false;    // no grant before the first header-only MEP
     std::vector<Action> actions;
 };
 
