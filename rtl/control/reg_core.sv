@@ -52,6 +52,7 @@ module reg_core #(
     input  logic [3:0][15:0]           count_starved,
     input  logic [15:0]                count_long,
     input  logic [15:0]                count_truncated,
+    input  logic [15:0]                count_discarded,
 
     // store
     output logic                       inject_arm,
@@ -91,6 +92,7 @@ module reg_core #(
     localparam logic [11:0] ADDR_STARVED      = 12'h890;
     localparam logic [11:0] ADDR_LONG_RECORDS = 12'h8A0;
     localparam logic [11:0] ADDR_TRUNCATED    = 12'h8A4;
+    localparam logic [11:0] ADDR_DISCARDED    = 12'h8A8;
     localparam logic [11:0] ADDR_STORE_INJECT = 12'h8C0;
     localparam logic [11:0] ADDR_STORE_SINGLE = 12'h8D0;
     localparam logic [11:0] ADDR_STORE_DOUBLE = 12'h8E0;
@@ -413,6 +415,7 @@ module reg_core #(
             ADDR_PACKER_STATE: global_word = {24'd0, host_starved, 3'd0, throttle};
             ADDR_LONG_RECORDS: global_word = {16'd0, count_long};
             ADDR_TRUNCATED:    global_word = {16'd0, count_truncated};
+            ADDR_DISCARDED:    global_word = {16'd0, count_discarded};
             ADDR_STORE_INJECT: begin
                 global_word     = {24'd0, inject_flip};
                 global_writable = 1'b1;

@@ -53,7 +53,9 @@ module packer_build (
     // Bank space
     input  logic [3:0]       free_valid,
     input  logic [3:0][10:0] free_words,
-    output logic [3:0][12:0] bank_free
+    output logic [3:0][12:0] bank_free,
+
+    output logic [15:0]      count_discarded
 );
 
     typedef enum logic [1:0] {
@@ -88,9 +90,9 @@ module packer_build (
     logic [3:0][11:0] bank_pointer;
     logic [3:0]       room;
 
-    // A long record: the header slot, the words issued so far with that
-    // slot, the record length once the stage has closed it, and the words
-    // already pushed as parts
+    // A long record: the header slot, the words taken so far with that
+    // slot, the words it will leave in the bank, and the words already
+    // pushed as parts
     logic [11:0] long_addr;
     logic [12:0] issued;
     logic [12:0] total;
@@ -100,6 +102,8 @@ module packer_build (
     logic [12:0] pushed;
     logic [12:0] part_end;
     logic        part_first;
+    logic        host_lost;
+    logic        dropping;
 
     // =========================================================================
     // Decisions
@@ -216,6 +220,7 @@ module packer_build (
     // its last word has been issued, so a record longer than the free bank
     // space goes out part by part while the rest waits in the ring.
     logic        patch;
+    logic        abandon;
     logic        long_more;
     logic        last_part;
     logic [12:0] part_words;
@@ -223,19 +228,37 @@ module packer_build (
     logic        part_push;
 
     assign patch      = state == LONG && record_valid && !patched;
+    assign abandon    = state == LONG && host_lost && !dropping && !(patched && copied);
     assign long_more  = patched ? !copied : long_active;
     assign last_part  = total <= part_end;
     assign part_words = last_part ? total - pushed : 13'(capacity);
     assign part_push  = part_ready && queue_room[host] && !push_valid;
 
     // The part test is registered. It only grows stale by words issued
-    // since, except after a push, which is why no part is pushed in the
-    // cycle after another.
+    // since, except after a push or an abandon, which is why no part is
+    // pushed in the cycle after either. A part other than the last is pushed
+    // once a word of the next one is issued, so an abandoned record always
+    // leaves a last part with words in it.
     always_ff @(posedge clk_core) begin
         if (!rst_core_n)
             part_ready <= 1'b0;
         else
-            part_ready <= state == LONG && patched && (last_part ? issued == total : issued >= part_end);
+            part_ready <= state == LONG && patched && !abandon
+                       && (last_part ? issued >= total && copied : issued > part_end);
+    end
+
+    // A host that is skipped, disabled or loses its PHY link before the
+    // last word of its long record is written gives up the rest of it. The
+    // words written so far are pushed as they stand, flag 4 still set, and
+    // the rest is read from the ring and dropped.
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            host_lost       <= 1'b0;
+            count_discarded <= '0;
+        end else begin
+            host_lost       <= !host_usable[host];
+            count_discarded <= count_discarded + 16'(abandon);
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -244,12 +267,15 @@ module packer_build (
 
     logic issue;
     logic advance;
+    logic kept;
 
     assign ring_read = state == RECORD
-                    || state == LONG && long_more && ring_ready && bank_ready && !patch;
+                    || state == LONG && long_more && ring_ready && !patch
+                       && (dropping || bank_ready && !host_lost);
 
-    assign issue        = start_record || ring_read || patch;
-    assign advance      = start_record || ring_read || start_long;
+    assign kept         = ring_read && !dropping;
+    assign issue        = start_record || kept || patch;
+    assign advance      = start_record || kept || start_long;
     assign ring_raddr   = tail[9:0];
     assign ring_tail    = tail[10:2];
     assign record_ready = start_record || patch;
@@ -269,6 +295,7 @@ module packer_build (
             tail_next  <= 11'd1;
             age        <= '0;
             aged       <= 1'b0;
+            dropping   <= 1'b0;
             push_valid <= 1'b0;
         end else begin
             push_valid <= close || part_push;
@@ -353,20 +380,26 @@ module packer_build (
                     if (patch) begin
                         copy_left  <= record_words - issued;
                         copied     <= record_words == issued;
-                        total      <= record_words;
                         patched    <= 1'b1;
                         pushed     <= '0;
                         part_end   <= 13'(capacity);
                         part_first <= 1'b1;
                         first_id   <= record_header[39:0];
                     end
+                    if (abandon) begin
+                        dropping <= 1'b1;
+                        total    <= issued;
+                    end else if (patch && !dropping) begin
+                        total <= record_words;
+                    end
                     if (part_push) begin
                         pushed     <= part_end;
                         part_end   <= part_end + 13'(capacity);
                         part_first <= 1'b0;
                         if (last_part) begin
-                            open  <= 1'b0;
-                            state <= IDLE;
+                            open     <= 1'b0;
+                            dropping <= 1'b0;
+                            state    <= IDLE;
                         end
                     end
                 end
@@ -385,7 +418,7 @@ module packer_build (
         if (state == LONG) begin
             push_words    <= 11'(part_words);
             push_flags    <= (part_first ? 4'b0000 : FLAG_CONTINUED)
-                           | (last_part ? 4'b0000 : FLAG_CONTINUE);
+                           | (last_part && !dropping ? 4'b0000 : FLAG_CONTINUE);
             push_count    <= 10'(part_first);
             push_first_id <= part_first ? first_id : '0;
         end else begin

@@ -76,7 +76,8 @@ module hub_core (
     output logic [31:0]       count_late,
     output logic [31:0]       count_out_of_step,
     output logic [3:0][15:0]  count_single,
-    output logic [3:0][15:0]  count_double
+    output logic [3:0][15:0]  count_double,
+    output logic [15:0]       count_discarded
 );
 
     // -------------------------------------------------------------------------
@@ -495,7 +496,8 @@ module hub_core (
         .count_far_ahead  (),
         .count_starved    (),
         .count_long       (),
-        .count_truncated  ()
+        .count_truncated  (),
+        .count_discarded  (count_discarded)
     );
 
     event_store store (

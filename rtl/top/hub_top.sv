@@ -184,6 +184,7 @@ module hub_top (
     logic [15:0][3:0]  drop_cause;
     logic [31:0]       count_events, count_incomplete, count_late, count_out_of_step;
     logic [3:0][15:0]  count_single, count_double;
+    logic [15:0]       count_discarded;
 
     hub_core core (
         .clk_core          (clk_core),
@@ -245,7 +246,8 @@ module hub_top (
         .count_late        (count_late),
         .count_out_of_step (count_out_of_step),
         .count_single      (count_single),
-        .count_double      (count_double)
+        .count_double      (count_double),
+        .count_discarded   (count_discarded)
     );
 
     // -------------------------------------------------------------------------
@@ -465,6 +467,7 @@ module hub_top (
         .count_starved     ('0),
         .count_long        ('0),
         .count_truncated   ('0),
+        .count_discarded   (count_discarded),
         .inject_arm        (inject_arm),
         .inject_flip       (inject_flip),
         .count_single      (count_single),
