@@ -236,15 +236,16 @@ module packer_build (
 
     // The part test is registered. It only grows stale by words issued
     // since, except after a push or an abandon, which is why no part is
-    // pushed in the cycle after either. A part other than the last is pushed
-    // once a word of the next one is issued, so an abandoned record always
-    // leaves a last part with words in it.
+    // pushed in the cycle after either. The last part waits until the ring
+    // holds no more of the record, whether its words were kept or dropped.
+    // Any other part is pushed once a word of the next one is issued, so an
+    // abandoned record always leaves a last part with words in it.
     always_ff @(posedge clk_core) begin
         if (!rst_core_n)
             part_ready <= 1'b0;
         else
             part_ready <= state == LONG && patched && !abandon
-                       && (last_part ? issued >= total && copied : issued > part_end);
+                       && (last_part ? copied : issued > part_end);
     end
 
     // A host that is skipped, disabled or loses its PHY link before the
