@@ -216,8 +216,8 @@ module packer_build (
 
     // Before the stage has closed the record, every word in the ring belongs
     // to it while it is still being taken. Once it is closed, its header is
-    // written into the slot kept for it, and each part is pushed as soon as
-    // its last word has been issued, so a record longer than the free bank
+    // written into the slot kept for it, and each part is pushed soon after
+    // its words have been issued, so a record longer than the free bank
     // space goes out part by part while the rest waits in the ring.
     logic        patch;
     logic        abandon;
