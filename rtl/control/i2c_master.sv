@@ -30,10 +30,11 @@ module i2c_master #(
 
     localparam int STUCK_WIDTH = $clog2(STUCK_CYCLES);
 
-    // Each bit takes four quarters of divider + 1 cycles: data set while SCL
-    // is low, SCL released, SDA sampled at the middle of the high time, SCL
-    // pulled low. A quarter that releases SCL does not end before SCL is
-    // seen high, so a slave may stretch the clock.
+    // Each bit takes four steps of divider + 1 cycles: data set while SCL is
+    // low, SCL released, SDA sampled at the middle of the high time, SCL
+    // pulled low. START and STOP give their set-up and hold two steps each,
+    // 5.02 us at the default divider, against the 4.7 us and 4.0 us of
+    // standard mode.
 
     logic scl_seen;
     logic sda_seen;
@@ -45,6 +46,11 @@ module i2c_master #(
         .q     ({scl_seen, sda_seen})
     );
 
+    // A step that releases SCL is timed from SCL seen high, less the two
+    // synchronizer cycles, so a stretched clock still gets the whole step and
+    // an unstretched bit keeps its period.
+    localparam logic [15:0] SEEN_DELAY = 16'd2;
+
     typedef enum logic [1:0] {
         IDLE,
         START,
@@ -53,7 +59,7 @@ module i2c_master #(
     } state_t;
 
     state_t                 state;
-    logic [1:0]             quarter;
+    logic [2:0]             step;
     logic [15:0]            tick;
     logic [3:0]             slot;
     logic [7:0]             data;
@@ -61,13 +67,13 @@ module i2c_master #(
     logic                   nack;
     logic                   stop;
     logic [STUCK_WIDTH-1:0] stuck;
-    logic                   quarter_end;
+    logic                   step_end;
     logic                   released;
     logic                   slot_drive;
 
-    assign busy        = state != IDLE;
-    assign released    = quarter == 2'd1;
-    assign quarter_end = tick == divider && (!released || scl_seen);
+    assign busy     = state != IDLE;
+    assign released = step == 3'd1;
+    assign step_end = tick >= divider && (!released || scl_seen);
 
     // SDA value of the current slot, the acknowledge in slot 8
     always_comb begin
@@ -91,7 +97,7 @@ module i2c_master #(
                 reading   <= command_read;
                 nack      <= command_nack;
                 stop      <= command_stop;
-                quarter   <= 2'd0;
+                step      <= 3'd0;
                 tick      <= 16'd0;
                 slot      <= 4'd0;
                 stuck     <= '0;
@@ -111,38 +117,43 @@ module i2c_master #(
                 sda_drive <= 1'b0;
                 bus_error <= 1'b1;
                 state     <= IDLE;
-            end else if (tick >= divider && !quarter_end) begin
-                tick <= divider;
-            end else if (quarter_end) begin
-                tick    <= 16'd0;
-                stuck   <= '0;
-                quarter <= quarter + 2'd1;
+            end else if (released && !scl_seen && tick >= SEEN_DELAY) begin
+                tick <= SEEN_DELAY;
+            end else if (step_end) begin
+                tick  <= 16'd0;
+                stuck <= '0;
+                step  <= step + 3'd1;
 
                 case (state)
-                    // release SDA, release SCL, SDA low, SCL low
+                    // release SDA, release SCL, two steps, SDA low, two
+                    // steps, SCL low
                     START:
-                        case (quarter)
-                            2'd0: scl_drive <= 1'b0;
-                            2'd1: sda_drive <= 1'b1;
-                            2'd2: scl_drive <= 1'b1;
-                            default: state  <= SLOT;
+                        case (step)
+                            3'd0: scl_drive <= 1'b0;
+                            3'd2: sda_drive <= 1'b1;
+                            3'd4: scl_drive <= 1'b1;
+                            3'd5: begin
+                                step  <= 3'd0;
+                                state <= SLOT;
+                            end
+                            default: ;
                         endcase
 
                     SLOT:
-                        case (quarter)
-                            2'd0: scl_drive <= 1'b0;
-                            2'd1: begin
+                        case (step)
+                            3'd0: scl_drive <= 1'b0;
+                            3'd1: begin
                                 if (slot == 4'd8)
                                     no_ack <= !reading && sda_seen;
                                 else if (reading)
                                     read_byte <= {read_byte[6:0], sda_seen};
                             end
-                            2'd2: scl_drive <= 1'b1;
+                            3'd2: scl_drive <= 1'b1;
                             default: begin
+                                step <= 3'd0;
                                 data <= data << 1;
                                 slot <= slot + 4'd1;
                                 if (slot == 4'd8) begin
-                                    quarter <= 2'd0;
                                     if (stop)
                                         state <= STOP;
                                     else
@@ -151,18 +162,19 @@ module i2c_master #(
                             end
                         endcase
 
-                    // SDA low, release SCL, release SDA
+                    // SDA low, release SCL, two steps, release SDA
                     default:
-                        case (quarter)
-                            2'd0: scl_drive <= 1'b0;
-                            2'd1: sda_drive <= 1'b0;
-                            default: state  <= IDLE;
+                        case (step)
+                            3'd0: scl_drive <= 1'b0;
+                            3'd2: sda_drive <= 1'b0;
+                            3'd3: state     <= IDLE;
+                            default: ;
                         endcase
                 endcase
             end
 
-            // SDA changes only at the start of a quarter with SCL low
-            if (tick == 16'd0 && quarter == 2'd0) begin
+            // SDA changes only at the start of step 0, with SCL low
+            if (tick == 16'd0 && step == 3'd0) begin
                 if (state == START)
                     sda_drive <= 1'b0;
                 else if (state == SLOT)
