@@ -68,6 +68,11 @@ module hub_core (
     // status
     output logic              throttle,
     output logic [3:0]        host_starved,
+    output logic [3:0][12:0]  bank_free,
+    output logic [3:0][15:0]  count_epoch_old,
+    output logic [3:0][15:0]  count_far_ahead,
+    output logic [3:0][15:0]  count_starved,
+    output logic [15:0]       link_idle,
     output logic [15:0][15:0] link_latency,
     output logic [15:0]       drop_valid,
     output logic [15:0][3:0]  drop_cause,
@@ -114,7 +119,7 @@ module hub_core (
     logic [15:0]        next_valid, next_previous, next_done, next_dropped, next_truncated;
     logic [15:0][39:0]  next_id;
     logic [15:0][10:0]  next_hits;
-    logic [15:0]        claim, link_idle;
+    logic [15:0]        claim;
 
     logic [15:0]        forward_start, forward_ready;
     logic [15:0][1:0]   forward_valid;
@@ -490,10 +495,10 @@ module hub_core (
         .hub_number       (hub_number),
         .throttle         (throttle),
         .host_starved     (host_starved),
-        .bank_free        (),
-        .count_epoch_old  (),
-        .count_far_ahead  (),
-        .count_starved    (),
+        .bank_free        (bank_free),
+        .count_epoch_old  (count_epoch_old),
+        .count_far_ahead  (count_far_ahead),
+        .count_starved    (count_starved),
         .count_long       (),
         .count_truncated  ()
     );

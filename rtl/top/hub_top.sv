@@ -179,6 +179,9 @@ module hub_top (
     logic [3:0][63:0]  read_data;
 
     logic [3:0]        host_starved;
+    logic [3:0][12:0]  bank_free;
+    logic [3:0][15:0]  count_epoch_old, count_far_ahead, count_starved;
+    logic [15:0]       link_idle;
     logic [15:0][15:0] link_latency;
     logic [15:0]       drop_valid;
     logic [15:0][3:0]  drop_cause;
@@ -237,6 +240,11 @@ module hub_top (
         .read_double       (read_double),
         .throttle          (throttle),
         .host_starved      (host_starved),
+        .bank_free         (bank_free),
+        .count_epoch_old   (count_epoch_old),
+        .count_far_ahead   (count_far_ahead),
+        .count_starved     (count_starved),
+        .link_idle         (link_idle),
         .link_latency      (link_latency),
         .drop_valid        (drop_valid),
         .drop_cause        (drop_cause),
@@ -439,7 +447,7 @@ module hub_top (
         .link_usable       (),
         .link_trained      (link_trained),
         .link_tap          (link_tap),
-        .link_idle         ('0),
+        .link_idle         (link_idle),
         .link_latency      (link_latency),
         .link_code_errors  (link_code_errors),
         .link_overflows    (link_overflows),
@@ -459,10 +467,10 @@ module hub_top (
         .hub_number        (hub_number),
         .throttle          (throttle),
         .host_starved      (host_starved),
-        .bank_free         ('0),
-        .count_epoch_old   ('0),
-        .count_far_ahead   ('0),
-        .count_starved     ('0),
+        .bank_free         (bank_free),
+        .count_epoch_old   (count_epoch_old),
+        .count_far_ahead   (count_far_ahead),
+        .count_starved     (count_starved),
         .count_long        ('0),
         .count_truncated   ('0),
         .inject_arm        (inject_arm),
