@@ -135,7 +135,7 @@ module reg_core #(
     logic        write;
     logic [11:0] address;
     logic [19:0] data;
-    logic        data_high;
+    logic        window_over;
     logic [15:0] link_hot;
     logic [31:0] read_data;
     logic        missing;
@@ -222,11 +222,11 @@ module reg_core #(
         // the word is held from before access_valid rises, so it is taken
         // in every cycle until the access starts
         if (!started) begin
-            write     <= access_word[42];
-            address   <= {access_word[41:32], 2'b00};
-            data      <= access_word[19:0];
-            data_high <= access_word[31:16] != 16'd0;
-            link_hot  <= 16'd1 << access_word[40:37];
+            write       <= access_word[42];
+            address     <= {access_word[41:32], 2'b00};
+            data        <= access_word[19:0];
+            window_over <= access_word[31:0] > 32'(WINDOW_LIMIT);
+            link_hot    <= 16'd1 << access_word[40:37];
         end
 
         if (primed && !gathered) begin
@@ -281,8 +281,7 @@ module reg_core #(
                 case (address)
                     ADDR_LATENCY_MAX:  latency_max <= data[15:0];
                     ADDR_MARGIN:       margin      <= data[15:0];
-                    ADDR_WINDOW:       window      <= data_high || data[15:0] > WINDOW_LIMIT
-                                                      ? WINDOW_LIMIT : data[15:0];
+                    ADDR_WINDOW:       window      <= window_over ? WINDOW_LIMIT : data[15:0];
                     ADDR_HOST_ENABLE:  host_enable <= data[3:0];
                     ADDR_MEP_SIZE:     mep_small   <= data[0];
                     ADDR_AGE_LIMIT:    age_limit   <= data[15:0];
