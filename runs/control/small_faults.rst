@@ -119,18 +119,17 @@ are listed in the following table.
    ==========  =====================================  ===============================
 
 A build of the bench that also reads LINK_STATUS saw the idle bit at 1 on
-link 1 before the traffic and at 0 on links 2 to 4 during it. Both trees
-fail the Ethernet check of this case on one register response the host did
-not await (sequence 4620), and that failure was not traced.
+link 1 and at 0 on links 2 to 4 in its first four reads of that register.
+Both trees fail the Ethernet check of this case on one register response
+the host did not await (sequence 4620), and that failure was not traced.
 
 2.4 Lint, Unit Tests and CI Scenarios
 -------------------------------------
 
 ``make lint`` is clean. The unit testbenches, run with
 ``scripts/run_units.py --jobs 2``, give 13,594,326 checks passed and 21
-failed in the listed misses of ``event_aligner`` and ``timing_input``, the
-same as on commit 3150583. No unit testbench covers the I2C master or the
-WINDOW clamp. ``make tb-ci`` with ``TB_JOBS=2`` passes 11 of the 13 CI
+failed in the listed misses of ``event_aligner`` and ``timing_input``. No
+unit testbench covers the I2C master or the WINDOW clamp. ``make tb-ci`` with ``TB_JOBS=2`` passes 11 of the 13 CI
 scenarios and the clean scenario from random initial values. The two
 failures are the listed misses ``domain_resets`` (991 of 13,828 events
 missing) and ``timing_loss`` (one record of 3,224 differs).
