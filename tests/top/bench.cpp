@@ -9,6 +9,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <set>
 
 namespace tb {
 
@@ -305,6 +306,8 @@ void Bench::step()
             throttle_total_ += t - throttle_since_;
         }
         throttle_ = throttle;
+        if (obey_throttle_)
+            frontends_.hold(throttle);
     }
 
     if (eth_90_edge) {
@@ -570,8 +573,88 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
         domain_reset(w[1]);
     } else if (verb == "falsify" && w.size() == 2 && (w[1] == "record" || w[1] == "event")) {
         checker_->falsify(w[1]);
+    } else if (is_store_step(verb)) {
+        const std::string problem = store_step(a);
+        return problem.empty() ? "" : scenario.file + ":" + std::to_string(a.line) + ": " + problem;
     } else {
         return scenario.file + ":" + std::to_string(a.line) + ": unknown step";
+    }
+    return "";
+}
+
+// =============================================================================
+// Store, throttle and status steps
+// =============================================================================
+
+bool Bench::is_store_step(const std::string& verb)
+{
+    static const std::set<std::string> verbs = {"isolated", "block",   "throttle",    "await_throttle", "wait",
+                                                "consume",  "restart", "grant_ahead", "grant_old",      "read_bits"};
+    return verbs.count(verb) > 0;
+}
+
+std::string Bench::store_step(const Action& a)
+{
+    const auto& w = a.words;
+    const std::string& verb = w[0];
+    auto number = [&](size_t i) { return static_cast<uint32_t>(std::stoul(w[i], nullptr, 0)); };
+    auto host = [&]() -> Host& { return *hosts_[number(1) & 3]; };
+    const std::string at = text("at %.2f us: ", static_cast<double>(now_ - traffic_start_) / kMicrosecond);
+
+    if (verb == "isolated" && (w.size() == 3 || (w.size() == 4 && w[3] == "discard"))) {
+        if (number(2) > 1024)
+            return "isolated hits are at most 1,024 per link";
+        frontends_.add_isolated(static_cast<uint16_t>(number(1)), number(2), w.size() == 4);
+    } else if (verb == "block" && w.size() == 3) {
+        frontends_.add_block(number(1), number(2));
+
+    } else if (verb == "throttle" && w.size() == 2 && (w[1] == "low" || w[1] == "high")) {
+        throttle_checked_ = true;
+        const bool high = device_.top().throttle_p;
+        if (high != (w[1] == "high"))
+            throttle_check_.error(at + "throttle_p is " + (high ? "high" : "low") + ", expected " + w[1]);
+    } else if (verb == "throttle" && w.size() == 2 && w[1] == "raised") {
+        throttle_checked_ = true;
+        if (throttle_raised_ == 0 && !throttle_)
+            throttle_check_.error(at + "throttle_p has not risen since the traffic started");
+    } else if (verb == "await_throttle" && w.size() == 2) {
+        throttle_checked_ = true;
+        const int64_t limit = now_ + static_cast<int64_t>(std::stod(w[1]) * kMicrosecond);
+        while (!throttle_ && now_ < limit)
+            step();
+        if (throttle_)
+            throttle_check_.note(text("throttle_p high at %.2f us", static_cast<double>(now_ - traffic_start_) /
+                                                                       kMicrosecond));
+        else
+            throttle_check_.error(at + "throttle_p did not rise within " + w[1] + " us");
+    } else if (verb == "wait" && w.size() == 2) {
+        run_for(std::stod(w[1]));
+
+    } else if (verb == "consume" && w.size() == 3 && (w[2] == "on" || w[2] == "off")) {
+        host().consuming = w[2] == "on";
+    } else if (verb == "restart" && w.size() == 3) {
+        // new epoch with credit for exactly that many MEPs
+        host().restart(checker_->next_sequence(number(1) & 3) + number(2) - 1, now_);
+    } else if (verb == "grant_ahead" && w.size() == 3) {
+        host().send_credit(host().config.epoch, checker_->next_sequence(number(1) & 3) + number(2));
+    } else if (verb == "grant_old" && w.size() == 2) {
+        host().send_credit(static_cast<uint16_t>(host().config.epoch - 1),
+                           checker_->next_sequence(number(1) & 3) + host().config.window - 1);
+
+    } else if (verb == "read_bits" && w.size() == 4) {
+        int status = 0;
+        uint32_t value = 0;
+        const uint32_t address = number(1), mask = number(2), expected = number(3);
+        char line[160];
+        const bool finished = transact(reg::kRead, address, 0, status, value);
+        std::snprintf(line, sizeof line, "read 0x%04X gave status %d data 0x%08X, expected 0x%X under mask 0x%X",
+                      address, status, value, expected, mask);
+        if (!finished || status != reg::done || (value & mask) != expected)
+            registers_.error(at + line);
+        else if (options_.verbose)
+            std::printf("  %s\n", line);
+    } else {
+        return "unknown step";
     }
     return "";
 }
@@ -605,6 +688,8 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
     frontends_.on_fragment = [&checker](const SentFragment& f) { checker.fragment(f); };
     frontends_.on_calibration = [&checker](uint64_t id) { checker.calibration(id); };
     frontends_.on_sent = [&checker](unsigned link, uint64_t id) { checker.sent(link, id); };
+    frontends_.on_discard = [&checker](uint64_t id) { checker.tolerate(id, id); };
+    obey_throttle_ = s.obey_throttle;
     for (unsigned n = 0; n < 4; ++n) {
         Host* host = hosts_[n].get();
         host->config.window = s.window;
@@ -646,6 +731,7 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
     // first event-ID reset, then beam
     event_id_reset();
     const int64_t start = now_;
+    traffic_start_ = start;
     const uint64_t crossings_before = frontends_.crossings();
     const uint64_t fragments_before = frontends_.fragments_sent();
     frontends_.set_beam(true);
@@ -684,9 +770,13 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
 
     checker.finish(results);
 
-    if (registers_.errors() > 0 || std::any_of(actions.begin(), actions.end(),
-                                               [](const Action& a) { return a.words[0] == "domain_reset"; }))
+    const bool accesses = std::any_of(actions.begin(), actions.end(), [](const Action& a) {
+        return a.words[0] == "domain_reset" || a.words[0] == "read" || a.words[0] == "read_bits";
+    });
+    if (registers_.errors() > 0 || accesses)
         results.push_back(registers_.result(""));
+    if (throttle_checked_)
+        results.push_back(throttle_check_.result(""));
 
     // every port keeps receiving to the end of the traffic, when there are
     // enough MEPs for the round robin to reach each port late in the run
@@ -697,7 +787,9 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         Check ports("every port carries MEPs to the end");
         const int64_t last_quarter = traffic_end - (traffic_end - start) / 4;
         for (unsigned n = 0; n < 4; ++n)
-            if (hosts_[n]->last_mep < last_quarter)
+            if (!hosts_[n]->consuming)
+                ports.note("port " + std::to_string(n) + " not checked, its host stopped consuming");
+            else if (hosts_[n]->last_mep < last_quarter)
                 ports.error("port " + std::to_string(n) + " received no MEP in the last quarter of the traffic");
         results.push_back(ports.result(""));
     }

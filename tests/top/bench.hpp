@@ -72,6 +72,17 @@ private:
     void domain_reset(const std::string& domain);
     void watch_taps();
 
+    // =========================================================================
+    // Store, throttle and status steps
+    // =========================================================================
+
+    static bool is_store_step(const std::string& verb);
+    std::string store_step(const Action& action);
+    Check throttle_check_{"throttle_p level"};
+    bool throttle_checked_ = false;
+    bool obey_throttle_ = false;
+    int64_t traffic_start_ = 0;
+
     BenchOptions options_;
     Device device_;
     int64_t now_ = 0;

@@ -181,6 +181,7 @@ void Checker::mep(unsigned host, const std::vector<uint8_t>& payload, bool lost,
 
     const MepHeader& h = parsed.header;
     const std::string name = where + " " + std::to_string(h.sequence);
+    next_sequence_[host] = (h.flags & kFlagHeaderOnly) ? h.sequence : h.sequence + 1;
     if (h.source != source_)
         meps.error(name + ": source " + hex(h.source) + ", hub number is " + hex(source_));
     if (h.host_epoch != host_epoch)

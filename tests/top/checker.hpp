@@ -60,6 +60,7 @@ public:
     // MEPs seen on the wire, lost when they never reached the host
     void mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch);
     void restart_sequence(unsigned host);
+    uint32_t next_sequence(unsigned host) const { return next_sequence_[host]; }
 
     // Oldest expected event whose fragments have all left the front ends
     bool take_due(hubmodel::EventRecordInput& event);
@@ -106,6 +107,7 @@ private:
     std::set<uint64_t> due_;
     std::vector<std::pair<uint64_t, uint64_t>> tolerated_;
     std::array<HostStream, 4> hosts_;
+    std::array<uint32_t, 4> next_sequence_{};  // as the last MEP on the wire shows it
     uint64_t expected_total_ = 0;
     uint64_t received_ = 0;
     uint64_t exact_ = 0;

@@ -214,6 +214,22 @@ void Host::send_grant(uint32_t grant, int64_t now)
     ++credits_sent;
 }
 
+void Host::restart(uint32_t grant, int64_t now)
+{
+    ++config.epoch;
+    grants_due_.clear();
+    send_grant(grant, now);
+}
+
+void Host::send_credit(uint16_t epoch, uint32_t grant)
+{
+    std::vector<uint8_t> message;
+    put16(message, 0x0001);
+    put16(message, epoch);
+    put32(message, grant);
+    send_udp(kPortCredit, message);
+}
+
 void Host::tick(int64_t now)
 {
     if (!phy_.up())
@@ -246,7 +262,7 @@ void Host::tick(int64_t now)
     // grants
     if (!have_grant_)
         send_grant(config.window - 1, now);
-    while (!grants_due_.empty() && grants_due_.front().time <= now) {
+    while (consuming && !grants_due_.empty() && grants_due_.front().time <= now) {
         const GrantDue due = grants_due_.front();
         grants_due_.pop_front();
         if (due.always || static_cast<int32_t>(due.grant - grant_) > 0)

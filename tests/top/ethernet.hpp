@@ -88,6 +88,12 @@ public:
     void forget_ident() { have_ident_ = false; }
     bool requests_idle() const { return requests_.empty() && !waiting_; }
 
+    // Store scenarios: grants held while not consuming, a restart with a new
+    // epoch, and one credit message that leaves the host's own grant alone
+    bool consuming = true;
+    void restart(uint32_t grant, int64_t now);
+    void send_credit(uint16_t epoch, uint32_t grant);
+
     HostConfig config;
     Address own, hub;
     bool arp_done = false;

@@ -94,7 +94,7 @@ void FrontEnds::crossing_done(uint64_t physical)
     const uint64_t event_id = extended_id(epoch_, static_cast<int64_t>(count_));
 
     Crossing crossing;
-    if (beam_ && generator_)
+    if (beam_ && generator_ && !held_)
         crossing = generator_->next();
     crossing.number = count_;
     crossing.calibration = false;
@@ -134,6 +134,27 @@ void FrontEnds::crossing_done(uint64_t physical)
                                                            static_cast<unsigned>(rng_.below(512))));
     }
     bursts_.clear();
+
+    // isolated hits with the largest region tree, or a block of whole columns
+    for (const Pattern& pattern : patterns_) {
+        const unsigned plane = pattern.link / 4;
+        const unsigned first_column = (pattern.link % 4) * 256;
+        for (unsigned h = 0; h < pattern.hits; ++h) {
+            if (pattern.isolated) {
+                // Low seven row bits at 127 or 125, so that each region path
+                // ends in two-bit codes and neighbouring columns never touch.
+                const unsigned column = (h / 4) % 256;
+                const unsigned row = 128 * (h % 4) + (column % 2 ? 125 : 127);
+                crossing.planes[plane].push_back(plane_address(first_column + column, row));
+            } else {
+                crossing.planes[plane].push_back(plane_address(first_column + (h / kRows) % 256, h % kRows));
+            }
+        }
+    }
+    patterns_.clear();
+    if (discard_next_ && on_discard)
+        on_discard(event_id);
+    discard_next_ = false;
 
     for (auto& plane : crossing.planes) {
         std::sort(plane.begin(), plane.end());
@@ -187,6 +208,19 @@ void FrontEnds::crossing_done(uint64_t physical)
     } else {
         ++count_;
     }
+}
+
+void FrontEnds::add_isolated(uint16_t links, unsigned hits, bool discard)
+{
+    for (unsigned k = 0; k < kLinks; ++k)
+        if ((links >> k) & 1)
+            patterns_.push_back({k, hits, true});
+    discard_next_ = discard_next_ || discard;
+}
+
+void FrontEnds::add_block(unsigned link, unsigned hits)
+{
+    patterns_.push_back({link % kLinks, hits, false});
 }
 
 bool FrontEnds::queues_idle() const

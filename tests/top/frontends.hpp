@@ -72,6 +72,9 @@ public:
     void add_single(uint64_t count, unsigned hits_per_plane) { singles_[count] = hits_per_plane; }
     void add_burst(unsigned link, unsigned hits) { bursts_.push_back({link, hits}); }
     void corrupt_next(unsigned link, Corruption kind) { corruptions_[link].push_back(kind); }
+    void add_isolated(uint16_t links, unsigned hits, bool discard);
+    void add_block(unsigned link, unsigned hits);
+    void hold(bool on) { held_ = on; }
     void set_calibration_delay(unsigned crossings) { calibration_delay_ = crossings; }
 
     bool queues_idle() const;
@@ -87,6 +90,7 @@ public:
     std::function<void(uint64_t event_id)> on_calibration;
     std::function<void(unsigned link, uint64_t event_id)> on_sent;
     std::function<void(uint64_t event_id, const hubmodel::Crossing&)> on_crossing;
+    std::function<void(uint64_t event_id)> on_discard;  // event whose record the hub may discard
 
     double phase_ps(unsigned link, int64_t time) const;
     const CableConfig& cables() const { return cables_; }
@@ -126,6 +130,16 @@ private:
     std::map<uint64_t, bool> calibration_targets_;  // extended IDs
     std::map<uint64_t, unsigned> singles_;
     std::vector<std::pair<unsigned, unsigned>> bursts_;
+
+    // constructed fragments for the next crossing, and beam held by throttle
+    struct Pattern {
+        unsigned link;
+        unsigned hits;
+        bool isolated;
+    };
+    std::vector<Pattern> patterns_;
+    bool discard_next_ = false;
+    bool held_ = false;
     std::array<std::deque<Corruption>, 16> corruptions_;
     uint64_t latency_ticks_ = 32;
 };

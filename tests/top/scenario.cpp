@@ -86,6 +86,8 @@ std::string read_scenario(const std::string& path, Scenario& s)
             s.window = static_cast<unsigned>(value);
         } else if (key == "grant_delay" && numeric()) {
             s.grant_delay_us = value;
+        } else if (key == "obey_throttle" && need(2) && (w[1] == "yes" || w[1] == "no")) {
+            s.obey_throttle = w[1] == "yes";
         } else if (key == "at" && w.size() >= 3 && number(w[1], value)) {
             Action a;
             a.time_us = value;

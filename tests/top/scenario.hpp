@@ -32,6 +32,7 @@ struct Scenario {
     unsigned lock_hold = 0;  // 0 leaves the register at its default
     unsigned window = 16;
     double grant_delay_us = 1.0;
+    bool obey_throttle = false;  // no beam hits while throttle_p is high
     std::vector<Action> actions;
 };
 
