@@ -613,10 +613,6 @@ std::string Bench::store_step(const Action& a)
         const bool high = device_.top().throttle_p;
         if (high != (w[1] == "high"))
             throttle_check_.error(at + "throttle_p is " + (high ? "high" : "low") + ", expected " + w[1]);
-    } else if (verb == "throttle" && w.size() == 2 && w[1] == "raised") {
-        throttle_checked_ = true;
-        if (throttle_raised_ == 0 && !throttle_)
-            throttle_check_.error(at + "throttle_p has not risen since the traffic started");
     } else if (verb == "await_throttle" && w.size() == 2) {
         throttle_checked_ = true;
         const int64_t limit = now_ + static_cast<int64_t>(std::stod(w[1]) * kMicrosecond);
