@@ -224,6 +224,22 @@ void Host::send_grant(uint32_t grant, int64_t now)
     ++credits_sent;
 }
 
+void Host::restart_with_credit(uint32_t grant, int64_t now)
+{
+    ++config.epoch;
+    grants_due_.clear();
+    send_grant(grant, now);
+}
+
+void Host::send_credit(uint16_t epoch, uint32_t grant)
+{
+    std::vector<uint8_t> message;
+    put16(message, 0x0001);
+    put16(message, epoch);
+    put32(message, grant);
+    send_udp(kPortCredit, message);
+}
+
 void Host::tick(int64_t now)
 {
     if (!phy_.up())
@@ -256,7 +272,7 @@ void Host::tick(int64_t now)
     // grants
     if (held_ && held_until_ > 0 && now >= held_until_)
         held_ = false;
-    if (!held_) {
+    if (!held_ && consuming) {
         if (!have_grant_ && started_)
             send_grant(last_ + config.window, now);
         while (!grants_due_.empty() && grants_due_.front().time <= now) {

@@ -95,6 +95,12 @@ public:
     void hold(bool on, int64_t until = 0);
     bool started() const { return started_; }
 
+    // Store scenarios: grants held while not consuming, a restart with a new
+    // epoch, and one credit message that leaves the host's own grant alone
+    bool consuming = true;
+    void restart_with_credit(uint32_t grant, int64_t now);
+    void send_credit(uint16_t epoch, uint32_t grant);
+
     HostConfig config;
     Address own, hub;
     bool arp_done = false;

@@ -90,6 +90,8 @@ std::string read_scenario(const std::string& path, Scenario& s)
             s.strict_hosts = w[1] == "strict";
         } else if (key == "host_start" && need(2) && (w[1] == "grant" || w[1] == "header_only")) {
             s.hosts_wait = w[1] == "header_only";
+        } else if (key == "obey_throttle" && need(2) && (w[1] == "yes" || w[1] == "no")) {
+            s.obey_throttle = w[1] == "yes";
         } else if (key == "at" && w.size() >= 3 && number(w[1], value)) {
             Action a;
             a.time_us = value;

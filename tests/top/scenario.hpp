@@ -34,6 +34,7 @@ struct Scenario {
     double grant_delay_us = 1.0;
     bool strict_hosts = false;  // hosts drop late copies and older epochs, no grant refresh
     bool hosts_wait = false;    // no grant before the first header-only MEP
+    bool obey_throttle = false;  // no beam hits while throttle_p is high
     std::vector<Action> actions;
 };
 
