@@ -116,7 +116,7 @@ busiest-plane rates of 0.200 and 0.271 hits per cycle (0.199 and 0.272).
          link latency differences land in the link            a second block RAM                            1 ms at full load (make tb-long)
          FIFO, which overflows after 1 ms of full
          load from idle
-   A5    A timing loss inside a fragment leaves it  medium    link_trained falls at the link reset, so the  top-level scenario timing_loss               fails
+   A5    A timing loss inside a fragment leaves it  medium    link_trained falls at the link reset, so the  top-level scenario timing_loss                fails
          undone, which stalls every record until              decoder cuts the open fragment (cause 7)
          the timing clock returns
    A6    Block RAM use rises above the 144 of the   medium    none; the count is listed in the known        make pack                                     open

@@ -12,38 +12,38 @@ is valid.
 
 .. table:: Device ports
 
-   ================  ====  =====  ==================================================
-   Port              Dir   Width  Behaviour
-   ================  ====  =====  ==================================================
-   link_rx_p         in    16     320 Mb/s 8b/10b link per region, sampled by
-                                  clk_link on both edges after the trained delay
-   fe_clk_p          out   4      160 MHz forwarded clock per plane, always running
-                                  while PLL_T is locked
-   fe_cmd_p          out   1      timing commands relayed eight crossings after
-                                  they arrive, two bits per crossing
-   throttle_p        out   1      high while throttle is raised, low while clk_bx
-                                  is in reset
-   ttc_clk_p         in    1      40 MHz bunch-crossing clock to PLL_T
-   ttc_data_p        in    1      timing commands, two bits per crossing
-   rgmii_txc         out   4      125 MHz transmit clock, 90 degrees after the data
-   rgmii_tx_ctl      out   4      TX_EN on the rising edge, TX_EN xor TX_ER on the
-                                  falling edge
-   rgmii_txd         out   16     four bits per PHY, low nibble on the rising edge
-   rgmii_rxc         in    4      receive clock of each PHY
-   rgmii_rx_ctl      in    4      RX_DV and RX_DV xor RX_ER
-   rgmii_rxd         in    16     receive data, and in-band link status between
-                                  frames
-   mdc               out   1      MDIO clock, at most 2.5 MHz
-   mdio              inout 1      clause 22 management data
-   phy_reset_n       out   1      PHY reset, register driven
-   clk_osc           in    1      25 MHz local oscillator to PLL_L and PLL_F
-   flash_cs_n        out   1      SPI flash select, clock through USRMCLK
-   flash_mosi        out   1      SPI data to the flash
-   flash_miso        in    1      SPI data from the flash
-   i2c_scl           inout 1      I2C clock, open drain
-   i2c_sda           inout 1      I2C data, open drain
-   reconfig_n        out   1      low pulse starts a reconfiguration from flash
-   ================  ====  =====  ==================================================
+   ================  =====  =====  ==================================================
+   Port              Dir    Width  Behaviour
+   ================  =====  =====  ==================================================
+   link_rx_p         in     16     320 Mb/s 8b/10b link per region, sampled by
+                                   clk_link on both edges after the trained delay
+   fe_clk_p          out    4      160 MHz forwarded clock per plane, always running
+                                   while PLL_T is locked
+   fe_cmd_p          out    1      timing commands relayed eight crossings after
+                                   they arrive, two bits per crossing
+   throttle_p        out    1      high while throttle is raised, low while clk_bx
+                                   is in reset
+   ttc_clk_p         in     1      40 MHz bunch-crossing clock to PLL_T
+   ttc_data_p        in     1      timing commands, two bits per crossing
+   rgmii_txc         out    4      125 MHz transmit clock, 90 degrees after the data
+   rgmii_tx_ctl      out    4      TX_EN on the rising edge, TX_EN xor TX_ER on the
+                                   falling edge
+   rgmii_txd         out    16     four bits per PHY, low nibble on the rising edge
+   rgmii_rxc         in     4      receive clock of each PHY
+   rgmii_rx_ctl      in     4      RX_DV and RX_DV xor RX_ER
+   rgmii_rxd         in     16     receive data, and in-band link status between
+                                   frames
+   mdc               out    1      MDIO clock, at most 2.5 MHz
+   mdio              inout  1      clause 22 management data
+   phy_reset_n       out    1      PHY reset, register driven
+   clk_osc           in     1      25 MHz local oscillator to PLL_L and PLL_F
+   flash_cs_n        out    1      SPI flash select, clock through USRMCLK
+   flash_mosi        out    1      SPI data to the flash
+   flash_miso        in     1      SPI data from the flash
+   i2c_scl           inout  1      I2C clock, open drain
+   i2c_sda           inout  1      I2C data, open drain
+   reconfig_n        out    1      low pulse starts a reconfiguration from flash
+   ================  =====  =====  ==================================================
 
 While a clock domain is held in reset, the ports it drives show the values
 below, and no port of that domain accepts a transfer.

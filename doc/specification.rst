@@ -976,21 +976,21 @@ all four regions.
 
 .. table:: Event descriptor, one per event record
 
-   ===============  ===  =====  ============================================
-   Signal           Dir  Width  Meaning
-   ===============  ===  =====  ============================================
-   event_valid      out  1
-   event_ready      in   1
-   event_id         out  40
-   event_source     out  1
-   event_planes     out  4      planes with hits, whose records will follow
-   event_incomplete out  16     links that had not closed the event
-   event_missing    out  16     links missing or untrained
-   event_dropped    out  16     links whose fragment was dropped
-   event_truncated  out  16     links whose fragment had its truncated bit
-                                set, dropped or not
-   event_resync     out  1      first event after an epoch change
-   ===============  ===  =====  ============================================
+   ================  ===  =====  ============================================
+   Signal            Dir  Width  Meaning
+   ================  ===  =====  ============================================
+   event_valid       out  1
+   event_ready       in   1
+   event_id          out  40
+   event_source      out  1
+   event_planes      out  4      planes with hits, whose records will follow
+   event_incomplete  out  16     links that had not closed the event
+   event_missing     out  16     links missing or untrained
+   event_dropped     out  16     links whose fragment was dropped
+   event_truncated   out  16     links whose fragment had its truncated bit
+                                 set, dropped or not
+   event_resync      out  1      first event after an epoch change
+   ================  ===  =====  ============================================
 
 13.7 Packer to Store and Store to MAC
 -------------------------------------

@@ -2,9 +2,9 @@
 .. full_place_route.rst    First whole-design placements on the device
 .. =============================================================================
 
-=================================================
+==================================================
 Whole-Design Placement and Routing, First Attempts
-=================================================
+==================================================
 
 1 Runs
 ======
@@ -61,9 +61,9 @@ The utilization of run 4 after packing is given below.
 
 .. table:: Run 4 utilization
 
-   ============  ===============  =====
-   Resource      Used             Share
-   ============  ===============  =====
+   ============  ================  =====
+   Resource      Used              Share
+   ============  ================  =====
    TRELLIS_COMB  71,574 of 83,640  85%
    TRELLIS_FF    49,267 of 83,640  58%
    TRELLIS_RAMW  789 of 10,455     7%
@@ -71,7 +71,7 @@ The utilization of run 4 after packing is given below.
    EHXPLLL       3 of 4            75%
    TRELLIS_IO    82 of 365         22%
    DCCA          13 of 56          23%
-   ============  ===============  =====
+   ============  ================  =====
 
 The placer's estimate of each clock after placement is listed next, for
 seeds 1 and 2. It is not a routed figure.

@@ -2,9 +2,9 @@
 .. pack.rst    First synthesis and packing of the whole hub
 .. =============================================================================
 
-============================================
+=============================================
 Whole-Design Synthesis and Packing, First Run
-============================================
+=============================================
 
 1 Run
 =====
@@ -52,19 +52,19 @@ context LUT slots per instance were:
 
 .. table:: LUT slots per unit
 
-   =================  =========  ==========  ==============  ==========
-   Unit               Instances  Per unit    Budget per unit  Total
-   =================  =========  ==========  ==============  ==========
-   fragment buffer    16         1,791       about 450        28,700
-   link decoder       16         1,266       about 650        20,300
-   link receiver      16         854         450              13,700
-   plane lane         4          2,102       (aligner share)  8,400
-   tree encoder       4          1,812       1,500            7,200
-   Ethernet port      4          2,200       2,000            8,800
-   packer             1          3,667       2,500            3,700
-   event store        1          1,932       2,500            1,900
-   register slaves    1          about 2,800 (control share)  2,800
-   =================  =========  ==========  ==============  ==========
+   =================  =========  ===========  ===============  ==========
+   Unit               Instances  Per unit     Budget per unit  Total
+   =================  =========  ===========  ===============  ==========
+   fragment buffer    16         1,791        about 450        28,700
+   link decoder       16         1,266        about 650        20,300
+   link receiver      16         854          450              13,700
+   plane lane         4          2,102        (aligner share)  8,400
+   tree encoder       4          1,812        1,500            7,200
+   Ethernet port      4          2,200        2,000            8,800
+   packer             1          3,667        2,500            3,700
+   event store        1          1,932        2,500            1,900
+   register slaves    1          about 2,800  (control share)  2,800
+   =================  =========  ===========  ===============  ==========
 
 4 Fix Planned
 =============
