@@ -58,7 +58,9 @@ below, and no port of that domain accepts a transfer.
    clk_bx          fe_cmd_p idles at zero, throttle_p is low
    clk_core        no fragment is read, no MEP is offered, the store is not
                    written, grants are not taken
-   clk_eth         rgmii_tx_ctl is low, received frames are dropped
+   clk_eth         a frame already on the wire is finished, no frame starts,
+                   rgmii_tx_ctl is low after that frame, received frames are
+                   dropped
    clk_ctrl        register requests are not answered, mdc, flash and I2C idle
    clk_rxN         port N's received frames are dropped and its link is down
    ==============  ===============================================================

@@ -57,7 +57,8 @@ following table that applies.
    ====  ==========================================  ===========================  ================
    Row   Request                                     Action                       Counter
    ====  ==========================================  ===========================  ================
-   1     type other than 0x0010, 0x0011, 0x0012      dropped                      ``BAD_TYPE``
+   1     type other than 0x0010, 0x0011, 0x0012      dropped by port 0, never     ``DROP_REGISTER``
+                                                     reaches the front end
    2     open with a session number other than the   executed, kept sequence,     ``REQUESTS``
          kept one, or nothing kept yet               session and response set
    3     nothing kept yet                            dropped                      ``DROPPED``
@@ -174,7 +175,8 @@ The first registers of page 0x0000 are listed in the following table.
    0x0010   ``REQUESTS``    RW      0             requests executed
    0x0014   ``REPLAYS``     RW      0             kept responses sent again
    0x0018   ``DROPPED``     RW      0             requests dropped by the replay rule
-   0x001C   ``BAD_TYPE``    RW      0             requests of an unknown type
+   0x001C   ``BAD_TYPE``    RW      0             requests of an unknown type, which
+                                                  port 0 drops first (``DROP_REGISTER``)
    0x0020   ``TIMEOUTS``    RW      0             accesses ended with status 3
    0x0024   ``REFUSALS``    RW      0             accesses ended with status 1
    0x0028   ``KEPT``        RO      0             kept sequence (15:0), something kept
@@ -431,7 +433,11 @@ The decoder and aligner registers are listed in the following table.
    0x1820   ``EVENTS``        RO      \-     event records started
    0x1824   ``INCOMPLETE``    RO      \-     events closed incomplete
    0x1828   ``LATE``          RO      \-     fragments for closed events
-   0x182C   ``OUT_OF_STEP``   RO      \-     fragments of an unknown epoch
+   0x182C   ``OUT_OF_STEP``   RO      \-     published fragments of the previous
+                                             epoch that reach the walk after it has
+                                             finished that epoch, not counted in
+                                             ``LATE``. Epoch and window drops count
+                                             only in ``DROPS`` (causes 3 and 4)
    =======  ================  ======  =====  ===============================================
 
 4.3 Packer
@@ -507,7 +513,9 @@ The counters are those of the port, in the order of its outputs.
    0x64        ``DROP_ADDRESS``    RO      \-            dropped, other IPv4 address
    0x68        ``DROP_PORT``       RO      \-            dropped, other UDP port
    0x6C        ``DROP_CREDIT``     RO      \-            dropped, bad credit message
-   0x70        ``DROP_REGISTER``   RO      \-            dropped, bad or early register request
+   0x70        ``DROP_REGISTER``   RO      \-            dropped, register request of another type
+                                                         or length, or one arriving while a request
+                                                         is being handled
    ==========  ==================  ======  ============  ===========================================
 
 6 Timing and Link Pages

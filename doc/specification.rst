@@ -274,10 +274,10 @@ hits) needs up to 35,848 bytes, more than a 15-bit byte count holds.
 5.2 Source
 ----------
 
-The source bit is taken from the timing command received for that bunch
-crossing. A calibration command at crossing ``X`` makes the front ends inject
-pulses whose hits carry event ID ``X``, so the record of ``X`` is marked as
-calibration.
+The source bit is taken from the timing commands. A calibration command at
+crossing ``C`` makes the front ends inject pulses whose hits carry event ID
+``C + D_cal`` (Section 10.1), so the record of crossing ``C + D_cal`` is
+marked as calibration.
 
 6 Multi-Event Packet
 ====================
@@ -434,7 +434,7 @@ the fragment's ID, with the margin ``M`` a register (default 16). The
 programmed maximum latency must be at least ``M``. The fragment is accepted only when
 this value is at least ``T - L - W``, with ``W`` the programmed completion
 window (default 4,096, at most 60,000). A fragment outside the window is
-dropped and counted, flags its link as out of step and never closes an event.
+dropped with cause 4 and never closes an event.
 
 8.3 Epochs
 ----------
@@ -446,7 +446,9 @@ the previous epoch are still accepted and built under their old IDs. The
 aligner finishes the previous epoch when every link has published a header of
 the current epoch or has gone idle, or when the previous epoch's events have
 all reached ``T - L - W``. It then walks on from event 0 of the current epoch.
-A fragment of any other epoch is dropped and counted as out of step.
+A fragment of any other epoch is dropped with cause 3. A published fragment
+of the previous epoch that reaches the walk after it has finished that epoch
+is counted as out of step, and not as late (Section 8.5).
 
 8.4 Latency
 -----------
