@@ -16,7 +16,9 @@ is valid.
    Port              Dir    Width  Behaviour
    ================  =====  =====  ==================================================
    link_rx_p         in     16     320 Mb/s 8b/10b link per region, sampled by
-                                   clk_link on both edges after the trained delay
+                                   clk_link on both edges after the trained delay,
+                                   the chosen tap times the assumed 25 ps DELAYF
+                                   step
    fe_clk_p          out    4      160 MHz forwarded clock per plane, always running
                                    while PLL_T is locked
    fe_cmd_p          out    1      timing commands relayed eight crossings after
@@ -101,5 +103,6 @@ as follows.
                                                    0's register drop counter, and the host
                                                    retries it
    an event-ID reset and a calibration command     handled in crossing order, a calibration
-   in adjacent crossings                           pulse belongs to the epoch of its crossing
+   in adjacent crossings                           pulse belongs to the epoch of the crossing
+                                                   that carries the command's start bit
    ==============================================  ==========================================

@@ -516,8 +516,8 @@ The models rest on the choices below. Each names the section it belongs to.
 6. Section 9.2. A grant changes only the grant and epoch of its host and a
    sent MEP changes only the next sequence number, so that a grant accepted
    in the cycle of a write-back is kept.
-7. Section 6.1. The host epoch in a MEP header is the one read with the grant
-   that credited the MEP.
+7. Section 6.1. The host epoch in a MEP header is that of the last grant
+   accepted before the MEP is offered.
 8. Section 11.2. An open request carries a session number in its data field,
    which the control host changes whenever it opens after losing its place,
    after a restart or after giving up a request. The hub keeps it with the

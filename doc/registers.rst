@@ -184,7 +184,10 @@ The first registers of page 0x0000 are listed in the following table.
    0x002C   ``SESSION``     RO      0             kept session number
    =======  ==============  ======  ============  ====================================
 
-A request that reads ``REQUESTS`` is counted before it reads it.
+A request that reads ``REQUESTS`` is counted before it reads it, and one
+that writes it is not counted, because the written value replaces the count.
+A read of ``KEPT`` returns the sequence number of the request before it,
+because the kept sequence is set only when the read is answered.
 
 3.2 Resets
 ----------
@@ -203,7 +206,7 @@ order. The bits are listed in the following table.
    1    ``clk_link``  held in reset while the bit is set
    2    ``clk_core``  held in reset while the bit is set
    3    ``clk_eth``   one reset of 1,024 ``clk_ctrl`` cycles (16.4 us)
-   4    ``clk_ctrl``  one reset, of the length the reset controller gives
+   4    ``clk_ctrl``  one reset of 32 oscillator cycles (1.28 us)
    5-8  ``clk_rx0``   one reset of 1,024 ``clk_ctrl`` cycles each
         to ``rx3``
    ===  ============  ===================================================
@@ -228,7 +231,9 @@ keeps the counters and crosses them to ``clk_ctrl`` itself.
    =======  =====================  ======  =====  ============================================
    Address  Name                   Access  Reset  Content
    =======  =====================  ======  =====  ============================================
-   0x0080   ``TIMING_STATUS``      RO      \-     timing present (0), timing lost (1),
+   0x0080   ``TIMING_STATUS``      RO      \-     edge of the timing clock seen within the
+                                                  last seven ``clk_ctrl`` samples (0),
+                                                  timing lost (1),
                                                   ``clk_core`` on the local PLL (2),
                                                   switch forced (3)
    0x0084   ``LOCK_HOLD``          RW      1000   time ``PLL_T`` must hold lock before
@@ -316,7 +321,9 @@ programmed, which makes the update the boot image. The check is withdrawn
 by a program or erase in the update region, by a write of
 ``UPDATE_LENGTH`` or ``UPDATE_CRC`` (one during the check keeps it from
 passing), and by a ``clk_ctrl`` reset. It fails for a length of zero or one
-above 4 MB. The controller does not check what is written to the boot
+above 4 MB. A failed check ends with result 0 and bit 4 of ``FLASH_STATE``
+clear. The controller sends no write enable of its own, so the host runs
+command 5 before each page program and sector erase. The controller does not check what is written to the boot
 pointer sector. ``RECONFIGURE`` pulls ``reconfig_n`` low 8,192 ``clk_ctrl``
 cycles after the write, for the reason given in Section 3.2, and holds it
 low until the device reloads.
@@ -426,7 +433,9 @@ The decoder and aligner registers are listed in the following table.
    Address  Name              Access  Reset  Content
    =======  ================  ======  =====  ===============================================
    0x1808   ``LATENCY_MAX``   RW      256    maximum latency in crossings, loaded into
-                                             every ``L`` at an event-ID reset
+                                             every ``L`` at an event-ID reset, at least
+                                             ``MARGIN`` and with ``WINDOW`` at most
+                                             65,536 (specification 8.2)
    0x180C   ``MARGIN``        RW      16     ``M`` in crossings
    0x1810   ``WINDOW``        RW      4096   ``W`` in crossings, a write above 60,000
                                              stores 60,000
@@ -482,7 +491,9 @@ The store registers are listed in the following table.
    Address       Name              Access  Reset  Content
    ============  ================  ======  =====  ===============================================
    0x18C0        ``STORE_INJECT``  CMD     0      check bits to flip (7:0) in the next word
-                                                  written to the store
+                                                  written to the store, always a record
+                                                  word, because the MAC builds the MEP
+                                                  header and it is not stored
    0x18D0 + 4 b  ``SINGLE``        RO      \-     corrected single-bit errors of bank ``b``
    0x18E0 + 4 b  ``DOUBLE``        RO      \-     double-bit errors of bank ``b``
    ============  ================  ======  =====  ===============================================
@@ -491,7 +502,9 @@ The store registers are listed in the following table.
 ===============
 
 Port ``n`` has 32 words at 0x2000 + 0x80 n, listed in the following table.
-The counters are those of the port, in the order of its outputs.
+The counters are those of the port, in the order of its outputs. A received
+frame is counted once, in ``FRAMES_IN`` when it passes every check and
+otherwise only in the counter of the first check it fails.
 
 .. table:: Port registers, offset from 0x2000 + 0x80 n
 
@@ -501,7 +514,8 @@ The counters are those of the port, in the order of its outputs.
    0x00        ``IP_ADDRESS``      RW      0xC0A8640A +  IPv4 address of the port
                                            n
    0x04        ``PORT_STATUS``     RO      \-            PHY link up (0), host address learned (1)
-   0x40        ``FRAMES_IN``       RO      \-            frames received
+   0x40        ``FRAMES_IN``       RO      \-            frames that passed every check, ARP
+                                                         requests for the port included
    0x44        ``FRAMES_OUT``      RO      \-            frames sent
    0x48        ``RX_ERRORS``       RO      \-            frames with a receive error
    0x4C        ``FCS_ERRORS``      RO      \-            frames with a bad FCS
@@ -511,7 +525,8 @@ The counters are those of the port, in the order of its outputs.
    0x5C        ``DROP_IP``         RO      \-            dropped, IPv4 options or fragments
    0x60        ``DROP_CHECKSUM``   RO      \-            dropped, bad IPv4 header checksum
    0x64        ``DROP_ADDRESS``    RO      \-            dropped, other IPv4 address
-   0x68        ``DROP_PORT``       RO      \-            dropped, other UDP port
+   0x68        ``DROP_PORT``       RO      \-            dropped, other UDP port, or a register
+                                                         request on ports 1 to 3
    0x6C        ``DROP_CREDIT``     RO      \-            dropped, bad credit message
    0x70        ``DROP_REGISTER``   RO      \-            dropped, register request of another type
                                                          or length, or one arriving while a request

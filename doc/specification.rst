@@ -90,10 +90,10 @@ polynomial 0x1021, an initial value of 0xFFFF, no reflection and no final XOR,
 and covers H0 to H3 and the payload.
 
 The epoch is a 3-bit count of the event-ID resets that the front end has
-applied. It replaces a one-time resynchronization flag, because a flag carried
-by one fragment is lost together with that fragment. The event
-ID is the low 16 bits of the front end's bunch-crossing count since its last
-event-ID reset.
+applied, kept in step with the hub's reset count (Section 8.1). It replaces a
+one-time resynchronization flag, because a flag carried by one fragment is
+lost together with that fragment. The event ID is the low 16 bits of the front
+end's bunch-crossing count since its last event-ID reset.
 
 A front end sends at most 1,024 hits in one fragment. When a region has more
 hits in one crossing, the front end sends the first 1,024 in tree order and
@@ -136,7 +136,10 @@ so such a fragment is never seen by the aligner and never closes an event. A
 SOF or a FIFO reset among H0 to H3 cuts the fragment before publication. A
 fragment that fails a later check is published and then reported as dropped,
 so that its event carries the dropped-fragment flag with the link. A control
-character inside a fragment is not data and is left out of the CRC.
+character inside a fragment is not data and is left out of the CRC, and a
+comma there does not make the link idle (Section 8.5). A character lost to a
+full link FIFO is replaced by an error marker, so its fragment is dropped
+with cause 6, or with cause 1 when the marker falls among H0 to H3.
 
 3 Tree Code
 ===========
@@ -300,7 +303,8 @@ same host.
    0     31:0    sequence number of this MEP for its host
    1     63:48   MEP length in bytes, header included
    1     47:32   number of records that start in this MEP
-   1     31:16   host epoch of the last accepted grant
+   1     31:16   host epoch of the last grant accepted before
+                 the MEP is offered
    1     15:0    zero
    2     63:40   zero
    2     39:0    event ID of the first record that starts here
@@ -323,20 +327,20 @@ same host.
 --------------------
 
 The default largest MEP is 8,000 bytes of UDP payload. A register selects
-1,472 bytes instead. A MEP closes when the next record does not fit, when its
-first record is older than the programmed age, or at an event-ID
-resynchronization. A record longer than a whole MEP starts a new MEP and
-continues in the following MEPs of the same host, with flags 4 and 5 marking
-the parts. Such a record keeps the host for the MEPs it needs and waits for
-room in its bank. If the host is skipped for starvation (Section 7.3),
+1,472 bytes instead. A MEP closes when the next record does not fit, when the
+programmed age has passed since the write of its first record, or at an
+event-ID resynchronization. A record that does not fit an empty MEP (more than
+7,976 or 1,448 bytes) starts a new MEP and continues in the following MEPs of
+the same host, with flags 4 and 5 marking the parts. Every part but the last
+fills its MEP. Such a record keeps the host for the MEPs it needs and waits
+for room in its bank. If the host is skipped for starvation (Section 7.3),
 disabled or loses its PHY link before the last part is written, the rest of
 the record is read and discarded and counted in ``LONG_DISCARDED``, the MEP
-holding its last written part is closed as it stands, with flag 4 set, and
-the host choice goes on. The host drops such an unfinished record when the
-next MEP does not continue it. A MEP holds
-either whole records or one part of such a record. A MEP that carries only a
-continuing part has a record count of 0 and a first event ID of 0, and so has
-a header-only MEP.
+holding its last written part is closed as it stands, with flag 4 set, and the
+host choice goes on. The host drops such an unfinished record when the next
+MEP does not continue it. A MEP holds either whole records or one part of such
+a record. A MEP that carries only a continuing part has a record count of 0
+and a first event ID of 0, and so has a header-only MEP.
 
 7 Credits
 =========
@@ -359,7 +363,10 @@ restarted after a reset of the hub. MEPs lost with the store contents in a
 core reset keep their sequence numbers used, and the host gives them up as
 missing. The 64-ahead limit applies to every grant,
 the first one and those of a new epoch included. The epoch written into a
-MEP header is the one read together with the grant that credited the MEP.
+MEP header is that of the last grant accepted before the MEP is offered.
+
+The credit message is laid out as below, every field most significant byte
+first.
 
 .. table:: Credit message, UDP payload to port 50001
 
@@ -376,8 +383,10 @@ MEP header is the one read together with the grant that credited the MEP.
 
 A grant with a newer host epoch (``epoch - current`` in 1 to 32,767 as a
 16-bit number) replaces the epoch and the grant without the serial-number
-test, but is still subject to the 64-ahead limit. A grant with an older epoch is ignored and counted. The hub learns the
-host's MAC address, IP address and UDP port from the latest accepted grant.
+test, but is still subject to the 64-ahead limit. A grant with an older
+epoch is ignored and counted. The hub learns the host's MAC address, IPv4
+address and UDP port from the latest credit message that passes its port's
+receive checks, whether or not its grant is accepted.
 
 7.3 Starved Host
 ----------------
@@ -423,6 +432,19 @@ incremented. The extended event ID is the reset count (bits 39 to 32) above
 the low 32 bits of the crossing count. A fragment's 3-bit epoch is the low
 three bits of the reset count under which its front end counted.
 
+The reset count is zero after configuration and no domain reset changes it,
+and the hub has no other way to set it. The front ends must therefore start
+counting their epoch from zero together with the hub. Whenever the hub is
+configured, or a front end is configured or restarted while the hub runs,
+the hub must be configured and every front end restarted with epoch 0 before
+the next event-ID reset. Otherwise the epochs can differ, and every
+fragment of a front end out of step is then dropped with cause 3.
+
+The crossing count wraps after 2^32 crossings (107 s) without a change of
+the reset count, so extended event IDs would repeat within an epoch. The
+timing system must send an event-ID reset at least once every 2^32
+crossings.
+
 8.2 Extension and Window
 ------------------------
 
@@ -430,11 +452,12 @@ When a header is parsed, its 16-bit event ID is extended with ``T - L`` as the
 reference, where ``T`` is the hub's crossing count for the fragment's epoch
 and ``L`` is the link's latency (Section 8.4). The extended ID is the largest
 value not above ``T - L + M``, and never above ``T``, whose low 16 bits equal
-the fragment's ID, with the margin ``M`` a register (default 16). The
-programmed maximum latency must be at least ``M``. The fragment is accepted only when
-this value is at least ``T - L - W``, with ``W`` the programmed completion
-window (default 4,096, at most 60,000). A fragment outside the window is
-dropped with cause 4 and never closes an event.
+the fragment's ID, with the margin ``M`` a register (default 16). The fragment
+is accepted only when this value is at least ``T - L - W``, with ``W`` the
+programmed completion window (default 4,096, at most 60,000). The programmed
+maximum latency must be at least ``M``, and together with ``W`` at most
+65,536, because the distance is taken on 16 bits. A fragment outside the
+window is dropped with cause 4 and never closes an event.
 
 8.3 Epochs
 ----------
@@ -446,7 +469,10 @@ the previous epoch are still accepted and built under their old IDs. The
 aligner finishes the previous epoch when every link has published a header of
 the current epoch or has gone idle, or when the previous epoch's events have
 all reached ``T - L - W``. It then walks on from event 0 of the current epoch.
-A fragment of any other epoch is dropped with cause 3. A published fragment
+Event-ID resets must be at least the programmed maximum latency apart, so
+that the fragments of an epoch arrive before the next reset but one and the
+3-bit epoch cannot alias. A fragment of any other epoch is dropped with
+cause 3. A published fragment
 of the previous epoch that reaches the walk after it has finished that epoch
 is counted as out of step, and not as late (Section 8.5).
 
@@ -470,7 +496,8 @@ cycle. For each link it compares the link's next published header with
 * its next header is later than ``X``, or is of the current epoch while ``X``
   is of the previous one
 * it is idle and ``T - L_k`` is at or past ``X``
-* it is missing or untrained, in which case the record flags it
+* it is missing (disabled) or untrained, in which case the record flags
+  it, so a disabled link is flagged in every record
 
 A link is idle when its FIFO is empty, its decoder is outside a fragment and a
 comma has followed its last EOF. Between back-to-back fragments the link is
@@ -511,7 +538,9 @@ with its header unchanged, so a host drops a copy it already consumed.
 
 A MEP's host is chosen when the MEP opens, by round robin over the hosts that
 are enabled, whose PHY link is up, that are not skipped for starvation and
-whose bank has room for a whole MEP. A MEP is sent only against a credit.
+whose bank has room for a whole MEP. The round robin starts after the host of
+the last MEP, which after a long record is the host of its last part. A MEP is
+sent only against a credit.
 
 The dispatcher reads a host's grant, next sequence number and epoch in its
 first stage and writes the next sequence number in its third. The first stage
@@ -602,22 +631,25 @@ packets with a bad FCS or IPv4 header checksum are dropped and counted.
    =====  =========  ===========================================
    Port   Direction  Use
    =====  =========  ===========================================
-   50000  to host    MEPs, to the address and UDP port of the
-                     host's latest accepted grant, or to the
-                     broadcast addresses and port 50000 before
-                     the first (Section 7.3)
+   50000  to host    MEPs, from this port to the addresses and
+                     UDP port learned from the host's credit
+                     messages (Section 7.2), or to the broadcast
+                     addresses and port 50000 before the first
+                     grant (Section 7.3)
    50001  to hub     credit messages (Section 7)
    50002  both       register access, port 0 only
    =====  =========  ===========================================
 
 Outgoing IPv4 headers carry no options, TTL 64, the don't-fragment bit and an
-identification that increments per datagram. The UDP checksum is zero. MEPs
-of 8,000 bytes need jumbo frames (8,046 bytes with FCS).
+identification kept per port, which steps by one at every IPv4 datagram that
+the port sends. The UDP checksum is zero. MEPs of 8,000 bytes need jumbo
+frames (8,046 bytes with FCS).
 
 11.2 Register Protocol
 ----------------------
 
-A request and its response are one UDP datagram each, on port 0 only.
+A request and its response are one UDP datagram each, on port 0 only, laid
+out as below with every field most significant byte first.
 
 .. table:: Register request and response
 
@@ -680,6 +712,12 @@ and ``PLL_F`` lock to the 25 MHz local oscillator.
                                                                     I2C, MDIO
    ==============  ==========  ===================================  ====================================
 
+In simulation the PLL models derive their outputs from their input. Each
+locks after 400 (``PLL_T``) or 250 (``PLL_L``, ``PLL_F``) input periods
+within 250 ps of nominal, and loses lock at the first period outside that
+band or when an input edge is 1.5 periods late. The outputs follow the
+measured input period and stop one period after the input stops.
+
 12.2 Resets
 -----------
 
@@ -712,16 +750,20 @@ what it keeps.
                                                                  clock runs
    ============  ==============================================  ==============================================
 
-The eye-scan training runs in ``clk_core`` but is reset only by the first
-core reset after configuration, so a later core reset, a link reset or a
-timing loss keeps each link's chosen tap and the link realigns at the first
-comma after the link reset instead of repeating a scan of several
-milliseconds. A busy front end sends a comma only when its queue is empty,
-so at 80% load the realignment can take tens of microseconds. The link
-reset is also held by the supervisor during a timing loss. The core
-reset follows the lock of ``PLL_F`` and is never asserted by a timing loss. No
-port accepts a transfer while the logic behind it is in reset, and a register
-request to a domain in reset is answered with status 1.
+The eye-scan training runs in ``clk_core`` but is reset only by the first core
+reset after configuration, so a later core reset, a link reset or a timing
+loss keeps each link's chosen tap and the link realigns at the first comma
+after the link reset instead of repeating a scan of several milliseconds. A
+busy front end sends a comma only when its queue is empty, so at 80% load the
+realignment can take tens of microseconds. The link reset is also held by the
+supervisor during a timing loss. The core reset follows the lock of ``PLL_F``
+and is never asserted by a timing loss. After configuration ``clk_core`` runs
+on ``PLL_F``, ``TIMING_STATUS`` reads 7 while the timing clock runs, and the
+link domain is held in reset until ``PLL_T`` has held lock for ``LOCK_HOLD``
+(1.02 ms at its reset value). ``clk_core`` then switches to ``PLL_T``, without
+a timing loss being counted. No port accepts a transfer while the logic behind
+it is in reset, and a register request to a domain in reset is answered with
+status 1.
 
 One trainer serves the four links of a plane and scans them one after
 another, so training after configuration takes about four times a single
@@ -739,7 +781,8 @@ period of ``5 * LOSS_CHARS`` ``clk_link`` cycles.
 -----------------------
 
 The supervisor samples the timing clock through a toggle flop in
-``clk_ctrl`` and declares a loss after seven samples without an edge. The
+``clk_ctrl`` and declares a loss after seven samples without an edge. It
+starts in the lost state after configuration (Section 12.2). The
 steps and their bounds are listed below. The switch completes whether the
 old clock stopped high, stopped low or slowed, and the worst case is about
 650 ns against the 1 us that the board requires.
