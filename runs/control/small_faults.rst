@@ -2,9 +2,9 @@
 .. small_faults.rst    Runs of the I2C, WINDOW and core status mends
 .. =============================================================================
 
-=============================================
+==============================================
 Control Unit: I2C, WINDOW and Core Status Runs
-=============================================
+==============================================
 
 1 Causes and Fixes
 ==================

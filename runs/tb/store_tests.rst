@@ -2,9 +2,9 @@
 .. store_tests.rst    Top-level store, throttle and status scenarios
 .. =============================================================================
 
-=============================================
+===============================================
 Top-Level Testbench, Store and Status Scenarios
-=============================================
+===============================================
 
 1 Run
 =====
