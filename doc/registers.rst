@@ -363,8 +363,11 @@ clock. The registers are listed in the following table.
                                             cycles minus one
    =======  ===============  ======  =====  ================================================
 
-The default gives 99.5 kHz with SCL high and low for 5.02 us each. A
-command written while busy is ignored. When SCL is held low for 2^20
+The default gives 99.5 kHz with SCL high and low for 5.02 us each. A START
+or STOP holds SDA set up and held for two quarters (5.02 us at the default),
+and after a slave stretches the clock every step that releases SCL is timed
+from SCL seen high, so the default meets standard mode of the I2C-bus
+specification. A command written while busy is ignored. When SCL is held low for 2^20
 ``clk_ctrl`` cycles (16.8 ms) the master releases both lines and reports a
 bus error.
 
@@ -462,14 +465,16 @@ word in each group of four.
    ==============  ==================  ======  ======  ===========================================
    0x1840          ``HOST_ENABLE``     RW      0xF     one bit per host
    0x1844          ``MEP_SIZE``        RW      0       largest MEP 8,000 bytes (0) or 1,472 (1)
-   0x1848          ``AGE_LIMIT``       RW      1000    MEP age limit in microseconds
-   0x184C          ``STARVE_TIME``     RW      100000  starvation time in microseconds, applied
-                                                       from the write; 0 never skips a host
-                                                       and sends a host without credit a
+   0x1848          ``AGE_LIMIT``       RW      1000    MEP age limit in microseconds (15:0)
+   0x184C          ``STARVE_TIME``     RW      100000  starvation time in microseconds (19:0),
+                                                       applied from the next microsecond tick
+                                                       after a write; 0 never skips a host and
+                                                       sends a host without credit a
                                                        header-only MEP every 1,024 us
    0x1850          ``HUB_NUMBER``      RW      0       source field of the MEP header (7:0)
    0x1854          ``PACKER_STATE``    RO      \-      throttle (0), starved hosts (7:4)
-   0x1860 + 4 h    ``BANK_FREE``       RO      \-      free words of bank ``h``
+   0x1860 + 4 h    ``BANK_FREE``       RO      \-      free words of bank ``h`` (12:0), 4,096
+                                                       when the bank is empty
    0x1870 + 4 h    ``EPOCH_OLD``       RO      \-      grants of an older host epoch
    0x1880 + 4 h    ``FAR_AHEAD``       RO      \-      grants more than 64 ahead
    0x1890 + 4 h    ``STARVED``         RO      \-      times host ``h`` was found starved

@@ -272,7 +272,9 @@ entries until their counts add up to it.
 The store bit is set by the transmit path when a word of the record had a
 double-bit error in the store (Section 9.4). It concerns no link. The length
 is counted in words because the largest event (sixteen fragments of 1,024
-hits) needs up to 35,848 bytes, more than a 15-bit byte count holds.
+hits) needs up to 35,848 bytes (4,481 words), more than a 15-bit byte count
+holds. Every record up to that size is delivered, in parts where it is
+longer than a MEP (Section 6.2).
 
 5.2 Source
 ----------
@@ -393,15 +395,17 @@ receive checks, whether or not its grant is accepted.
 
 A host that has had no usable credit for the programmed starvation time is
 reported and skipped by the host choice until a grant gives it credit again.
-While skipped it is sent one header-only MEP per starvation time, while its
-PHY link is up. A header-only MEP carries the sequence number of the next MEP
+While skipped it is sent one header-only MEP per starvation time, while it is
+enabled and its PHY link is up. A header-only MEP carries the sequence number of the next MEP
 the host will get and does not use it, so that a restarted host learns where
 to grant from. It carries epoch 0 before the first grant. Until its port has
 accepted a grant since configuration, a header-only MEP goes to the Ethernet
 and IPv4 broadcast addresses (``ff:ff:ff:ff:ff:ff``, ``255.255.255.255``) and
 UDP port 50000. The time without usable credit is counted in microseconds
 for each host, whether or not MEPs wait, and is compared with the current
-starvation time, so a new value applies from its write. A starvation time of
+starvation time at every microsecond tick, so a new value applies from the
+tick after its write and a host is skipped between ``STARVE_TIME - 1`` and
+``STARVE_TIME`` us after its credit ran out. A starvation time of
 0 never skips a host, and a host without usable credit is then sent one
 header-only MEP every 1,024 us.
 
@@ -558,7 +562,10 @@ a whole-word write-back.
 Throttle is computed from the room of the usable banks only, that is banks
 whose host is enabled, whose PHY link is up and which is not skipped. The
 room of a bank is the space of the whole MEPs of the current largest size
-that still fit in its free space. Throttle is raised when the room of the
+(997 or 181 record words) that can still open in its free space. A MEP opens
+only where its capacity rounded up to 64 words (1,024 or 192) is free. The
+room summed over the banks is at most 40 cycles old (184 with 1,472-byte
+MEPs). Throttle is raised when the room of the
 usable banks falls below the in-flight reserve of 32 KB and released when it
 reaches 48 KB or when every usable bank is empty. The retained contents of a
 skipped bank do not count, so a working host keeps the hub running, and the
@@ -737,9 +744,10 @@ what it keeps.
    rst_link_n    link receivers' character alignment and FIFO    the chosen input delay taps, and the FIFO
                  write sides                                     read sides, which flush the FIFOs when the
                                                                  reset ends
-   rst_core_n    FIFO read sides, decoders, fragment buffers,    each host's next sequence number, grant and
-                 aligner, lanes, encoders, packer, store          epoch; the hub time waits for the next
-                 pointers and the clk_core hub time               event-ID reset
+   rst_core_n    FIFO read sides, decoders, fragment buffers,    each host's next sequence number, grant,
+                 aligner, lanes, encoders, packer, store          epoch and accepted-grant flag; the hub time
+                 pointers, starvation counts and the clk_core     waits for the next event-ID reset
+                 hub time
    rst_eth_n     transmit paths, UDP and register packet logic   MAC and IPv4 address registers (clk_ctrl),
                                                                  the learned host addresses, and the MEPs
                                                                  taken but not reported sent, which are sent
@@ -812,7 +820,11 @@ primitive, so the switch is built from DCCA gates and one kept LUT4.
 
 Every crossing is listed below with its synchronizer and the routed delay
 it needs. nextpnr does not time paths between unrelated clocks, so each
-bound is read from the routed delays of the full placement.
+bound is read from the routed delays of the full placement. The held-word
+handshakes and the Gray-pointer FIFOs sample each domain reset in one
+flip-flop of that domain before it decides a transfer, so a crossing sees a
+reset one cycle after its domain does. Their handshake and pointer registers
+have no reset and are cleared only by configuration.
 
 .. table:: Clock crossings
 
@@ -1162,8 +1174,10 @@ recorded in the budget run record under ``runs/model``).
    longest event build at full load             77.8 us            model, window 102.4 us
    store write rate                             5.12 Gb/s          one 64-bit word per 80 MHz cycle
    store high mark                              96 KB at most      128 KB less the 32 KB in-flight reserve,
-                                                                   which is counted in whole MEPs, so
-                                                                   throttle can rise earlier (Section 9.3)
+                                                                   counted in whole MEPs (4 of 8,000 bytes
+                                                                   or 22 of 1,472), so throttle can rise
+                                                                   earlier; released at 48 KB (7 or 34
+                                                                   MEPs) or empty banks (Section 9.3)
    ===========================================  =================  ============================================
 
 Every budget is met on the reference traffic. The 1,472-byte option carries
