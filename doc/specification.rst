@@ -340,7 +340,9 @@ disabled or loses its PHY link before the last part is written, the rest of
 the record is read and discarded and counted in ``LONG_DISCARDED``, the MEP
 holding its last written part is closed as it stands, with flag 4 set, and the
 host choice goes on. The host drops such an unfinished record when the next
-MEP does not continue it. A MEP holds either whole records or one part of such
+MEP does not continue it. A stopped host is recognized only through the
+starvation time, so at its reset value the other hosts wait up to 100 ms. A
+MEP holds either whole records or one part of such
 a record. A MEP that carries only a continuing part has a record count of 0
 and a first event ID of 0, and so has a header-only MEP.
 
