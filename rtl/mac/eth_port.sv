@@ -237,27 +237,18 @@ module eth_port #(
     logic        grant_done;
     logic [47:0] grant_word;
 
-    // The host address learned from the grants survives every reset but the
-    // first after configuration. A host grants only on MEPs it receives, so
-    // a port that forgot it would never send to that host again.
-    logic host_kept;
-
+    // The host address of the latest accepted grant is kept through every
+    // reset and cleared only by configuration. A host grants only on MEPs it
+    // receives, so a port that forgot the address could not reach it again.
     initial begin
         arp_pending   = 1'b0;
         host_known    = 1'b0;
-        host_kept     = 1'b0;
         grant_pending = 1'b0;
         grant_again   = 1'b0;
         req_valid     = 1'b0;
     end
 
     always_ff @(posedge clk_eth) begin
-        if (!rst_eth_n) begin
-            host_kept <= 1'b1;
-            if (!host_kept)
-                host_known <= 1'b0;
-        end
-
         if (!rst_eth_n) begin
             arp_pending   <= 1'b0;
             grant_pending <= 1'b0;

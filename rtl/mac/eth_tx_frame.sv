@@ -53,6 +53,8 @@ module eth_tx_frame #(
     localparam logic [47:0] OWN_MAC       = {40'h02_54_4B_00_00, 8'(PORT)};
     localparam logic [15:0] PORT_MEP      = 16'd50000;
     localparam logic [15:0] PORT_REGISTER = 16'd50002;
+    localparam logic [47:0] BROADCAST_MAC = 48'hFF_FF_FF_FF_FF_FF;
+    localparam logic [31:0] BROADCAST_IP  = 32'hFF_FF_FF_FF;
 
     // Frames without a MEP are padded to the 60-byte minimum.
     localparam int HEADER_BYTES = 60;
@@ -144,13 +146,12 @@ module eth_tx_frame #(
             starting        <= 1'b0;
         end else begin
             starting        <= armed && state == IDLE && !starting && link_up
-                               && (arp_valid || resp_valid && PORT == 0
-                                   || commit_valid && host_known);
+                               && (arp_valid || resp_valid && PORT == 0 || commit_valid);
             choose_arp      <= armed && state == IDLE && !starting && link_up && arp_valid;
             choose_response <= armed && state == IDLE && !starting && link_up && !arp_valid
                                && resp_valid && PORT == 0;
             choose_mep      <= armed && state == IDLE && !starting && link_up && !arp_valid
-                               && !(resp_valid && PORT == 0) && commit_valid && host_known;
+                               && !(resp_valid && PORT == 0) && commit_valid;
         end
     end
 
@@ -312,15 +313,21 @@ module eth_tx_frame #(
             kind <= KIND_MEP;
 
         // The response address is held with resp_valid, and the host address
-        // may change with the next credit message, so both are copied.
+        // may change with the next credit message, so both are copied. Before
+        // the first grant only header-only MEPs are offered, and they go to
+        // the broadcast addresses so that a host that waits for one can start.
         if (start_response) begin
             peer_mac  <= resp_mac;
             peer_ip   <= resp_ip;
             peer_port <= resp_port;
-        end else if (start_mep) begin
+        end else if (start_mep && host_known) begin
             peer_mac  <= host_mac;
             peer_ip   <= host_ip;
             peer_port <= host_port;
+        end else if (start_mep) begin
+            peer_mac  <= BROADCAST_MAC;
+            peer_ip   <= BROADCAST_IP;
+            peer_port <= PORT_MEP;
         end
 
         if (start_mep) begin
