@@ -114,6 +114,11 @@ module eth_tx_frame #(
     // committed MEPs wait in the buffer. No frame starts before the first
     // reset has been seen, because the state before it is undefined, and
     // none starts during a reset.
+    //
+    // A commit that ends where the read pointer already stands belongs to a
+    // MEP that was sent, delivered again after the crossing reported it lost
+    // to a clk_eth reset. It is taken without a frame, so that the MEP is
+    // neither sent twice nor reported twice.
     logic armed;
 
     initial armed = 1'b0;
@@ -131,6 +136,11 @@ module eth_tx_frame #(
     logic start_mep;
     logic starting;
     logic frame_end;
+    logic commit_new;
+    logic commit_stale;
+
+    assign commit_new   = commit_valid && commit_end != read_ptr;
+    assign commit_stale = commit_valid && commit_end == read_ptr && state == IDLE && !starting;
 
     assign start_arp      = choose_arp && rst_eth_n;
     assign start_response = choose_response && rst_eth_n;
@@ -146,12 +156,12 @@ module eth_tx_frame #(
             starting        <= 1'b0;
         end else begin
             starting        <= armed && state == IDLE && !starting && link_up
-                               && (arp_valid || resp_valid && PORT == 0 || commit_valid);
+                               && (arp_valid || resp_valid && PORT == 0 || commit_new);
             choose_arp      <= armed && state == IDLE && !starting && link_up && arp_valid;
             choose_response <= armed && state == IDLE && !starting && link_up && !arp_valid
                                && resp_valid && PORT == 0;
             choose_mep      <= armed && state == IDLE && !starting && link_up && !arp_valid
-                               && !(resp_valid && PORT == 0) && commit_valid;
+                               && !(resp_valid && PORT == 0) && commit_new;
         end
     end
 
@@ -162,7 +172,7 @@ module eth_tx_frame #(
     logic gap_done;
 
     assign frame_end    = fcs_done;
-    assign commit_ready = start_mep;
+    assign commit_ready = start_mep || commit_stale;
     assign arp_done     = frame_end && is_arp
                           || state == IDLE && !starting && arp_valid && !link_up;
     assign resp_ready   = frame_end && is_response
