@@ -106,6 +106,12 @@ The results before and after are given in the following table.
    (Icarus)               counted
    =====================  ==============================================  ==============================================
 
+On commit 71111ea ``make tb-ci TB_JOBS=2`` ran 13 scenarios with 56 checks
+passed and 4 failed checks, all in the listed misses of ``domain_resets`` (3)
+and ``timing_loss`` (1), and the clean scenario from random initial values
+passed. ``make unit`` passed 13,594,326 checks, with 21 failed checks in the
+two listed misses of the aligner and timing input testbenches.
+
 On the silent benches the first header-only MEP left 10,760 us after the
 bench started waiting, that is about 25 ms after power-up. The starvation
 timer in the packer runs a quarter of the reset value of STARVE_TIME
