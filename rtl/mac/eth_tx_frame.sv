@@ -53,6 +53,8 @@ module eth_tx_frame #(
     localparam logic [47:0] OWN_MAC       = {40'h02_54_4B_00_00, 8'(PORT)};
     localparam logic [15:0] PORT_MEP      = 16'd50000;
     localparam logic [15:0] PORT_REGISTER = 16'd50002;
+    localparam logic [47:0] BROADCAST_MAC = 48'hFF_FF_FF_FF_FF_FF;
+    localparam logic [31:0] BROADCAST_IP  = 32'hFF_FF_FF_FF;
 
     // Frames without a MEP are padded to the 60-byte minimum.
     localparam int HEADER_BYTES = 60;
@@ -112,6 +114,11 @@ module eth_tx_frame #(
     // committed MEPs wait in the buffer. No frame starts before the first
     // reset has been seen, because the state before it is undefined, and
     // none starts during a reset.
+    //
+    // A commit that ends where the read pointer already stands belongs to a
+    // MEP that was sent, delivered again after the crossing reported it lost
+    // to a clk_eth reset. It is taken without a frame, so that the MEP is
+    // neither sent twice nor reported twice.
     logic armed;
 
     initial armed = 1'b0;
@@ -129,6 +136,11 @@ module eth_tx_frame #(
     logic start_mep;
     logic starting;
     logic frame_end;
+    logic commit_new;
+    logic commit_stale;
+
+    assign commit_new   = commit_valid && commit_end != read_ptr;
+    assign commit_stale = commit_valid && commit_end == read_ptr && state == IDLE && !starting;
 
     assign start_arp      = choose_arp && rst_eth_n;
     assign start_response = choose_response && rst_eth_n;
@@ -144,13 +156,12 @@ module eth_tx_frame #(
             starting        <= 1'b0;
         end else begin
             starting        <= armed && state == IDLE && !starting && link_up
-                               && (arp_valid || resp_valid && PORT == 0
-                                   || commit_valid && host_known);
+                               && (arp_valid || resp_valid && PORT == 0 || commit_new);
             choose_arp      <= armed && state == IDLE && !starting && link_up && arp_valid;
             choose_response <= armed && state == IDLE && !starting && link_up && !arp_valid
                                && resp_valid && PORT == 0;
             choose_mep      <= armed && state == IDLE && !starting && link_up && !arp_valid
-                               && !(resp_valid && PORT == 0) && commit_valid && host_known;
+                               && !(resp_valid && PORT == 0) && commit_new;
         end
     end
 
@@ -161,7 +172,7 @@ module eth_tx_frame #(
     logic gap_done;
 
     assign frame_end    = fcs_done;
-    assign commit_ready = start_mep;
+    assign commit_ready = start_mep || commit_stale;
     assign arp_done     = frame_end && is_arp
                           || state == IDLE && !starting && arp_valid && !link_up;
     assign resp_ready   = frame_end && is_response
@@ -312,15 +323,21 @@ module eth_tx_frame #(
             kind <= KIND_MEP;
 
         // The response address is held with resp_valid, and the host address
-        // may change with the next credit message, so both are copied.
+        // may change with the next credit message, so both are copied. Before
+        // the first grant only header-only MEPs are offered, and they go to
+        // the broadcast addresses so that a host that waits for one can start.
         if (start_response) begin
             peer_mac  <= resp_mac;
             peer_ip   <= resp_ip;
             peer_port <= resp_port;
-        end else if (start_mep) begin
+        end else if (start_mep && host_known) begin
             peer_mac  <= host_mac;
             peer_ip   <= host_ip;
             peer_port <= host_port;
+        end else if (start_mep) begin
+            peer_mac  <= BROADCAST_MAC;
+            peer_ip   <= BROADCAST_IP;
+            peer_port <= PORT_MEP;
         end
 
         if (start_mep) begin
