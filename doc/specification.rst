@@ -1081,9 +1081,11 @@ The packer keeps each bank's write and free pointers. The MAC's transmit path
 reports each MEP it took with one ``sent_valid`` after the frame's FCS,
 header-only MEPs included, and sends in the order offered, so the length of
 each sent MEP is replayed from a queue of the offered lengths and the packer
-then frees it. The MEPs taken but not yet reported sent are kept in
-``clk_core`` and survive a ``clk_eth`` reset, after which they are sent again
-(Section 9.1).
+then frees it. The transmit buffer and the commit state of each MAC are
+written in ``clk_core`` and are not cleared by ``rst_eth_n``, so the MEPs taken
+but not yet reported sent survive a ``clk_eth`` reset and are sent again after
+it (Section 9.1). A frame on the wire when the reset comes is finished and
+reported. A commit for a MEP already sent is acknowledged without a frame.
 The packer offers each ready MEP to its MAC with ``mep_valid``, ``mep_addr``
 and ``mep_words`` once it is closed and credited, and the MAC sends MEPs in
 the order offered.
