@@ -596,6 +596,13 @@ void Host::response(const std::vector<uint8_t>& payload)
     const uint16_t sequence = get16(payload.data() + 2);
     const uint32_t data = get32(payload.data() + 8);
     const uint16_t status = get16(payload.data() + 12);
+    // A request sent again after a time-out can be answered twice, because
+    // the first response may be queued behind a long frame (11.2 has the host
+    // take only the response it awaits).
+    if ((!waiting_ || sequence != sequence_) && sequence == completed_sequence_) {
+        completed_sequence_ = -1;
+        return;
+    }
     if (!waiting_ || sequence != sequence_) {
         if (error)
             error("register response with sequence " + std::to_string(sequence) + " not awaited");
@@ -607,6 +614,7 @@ void Host::response(const std::vector<uint8_t>& payload)
                   std::to_string(waiting_type_));
     }
     waiting_ = false;
+    completed_sequence_ = retries_ > 0 ? sequence : -1;
     retries_ = 0;
     if (waiting_type_ == 0x0012) {
         opened_ = true;

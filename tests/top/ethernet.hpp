@@ -168,6 +168,7 @@ private:
     uint16_t waiting_type_ = 0;
     int64_t sent_time_ = 0;
     unsigned retries_ = 0;
+    int completed_sequence_ = -1;  // last answered request that was sent more than once
 };
 
 }  // namespace tb
