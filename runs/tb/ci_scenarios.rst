@@ -137,3 +137,26 @@ headers`` of ``reset_bx`` it reported ``passes now, remove its listed miss``
 and exited 1. With the ``timing_slow`` line moved from ``every event exactly
 once`` to ``MEP headers`` it failed on both. A line without its reason
 exited 2.
+
+6 Host Cases on Earlier RTL
+===========================
+
+The host cases of ``runs/tb/host_tests.rst`` were also run with the
+testbench of commit 081cb62 on the RTL of commit 0489ba8, before the MAC
+kept its host address across a clk_eth reset, with ``--zero-init``.
+
+.. table:: Host cases, RTL of commit 0489ba8
+
+   ==================  ======  ==============================================
+   Scenario            Result  Seen
+   ==================  ======  ==============================================
+   host_power_up       fails   1,679 of 1,679 events missing, no header-only
+                               MEP on any port
+   host_eth_reset      fails   2,074 of 4,772 events missing after the
+                               clk_eth reset, no MEP on any port to the end
+   reset_eth           passes
+   ==================  ======  ==============================================
+
+On the RTL of commit 3150583, which keeps the host address across a
+clk_eth reset after the first, host_eth_reset already passes, and on the
+merged RTL of commit 081cb62 all three pass.
