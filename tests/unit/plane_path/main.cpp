@@ -1141,7 +1141,8 @@ struct Group {
     std::string name;
     std::vector<Plane> planes;
     bool hold = false;
-    bool slow = true;  // also run at lane_ready 5 %
+    bool slow = true;    // also run at lane_ready 5 %
+    bool timed = false;  // cycles printed at full rate
 };
 
 Group boundary_group()
@@ -1432,6 +1433,24 @@ Group full_group(Rng& rng)
     return group;
 }
 
+// The largest event of the record layout, as the top-level testbench sends
+// it: four isolated hits in every column, rows 127 or 125 plus 128 k, so that
+// every region tree has its most codes and each column four runs
+Group largest_group()
+{
+    Group group{"largest region trees", {}};
+    group.timed = true;
+    Hits hits;
+    for (int region = 0; region < 4; ++region)
+        for (int h = 0; h < 1024; ++h) {
+            const int column = h / 4;
+            put(hits, region * 256 + column, 128 * (h % 4) + (column % 2 ? 125 : 127));
+        }
+    group.planes.push_back({"4 x 1,024 isolated hits, four per column", hits});
+    group.planes.push_back({"the same, second event", hits});
+    return group;
+}
+
 // Eight fragments per buffer before the first claim, 1,024 hits in all
 Group held_group()
 {
@@ -1466,6 +1485,7 @@ int main(int argc, char** argv)
         groups.push_back(group);
     groups.push_back(shape_group());
     groups.push_back(full_group(rng));
+    groups.push_back(largest_group());
     groups.push_back(held_group());
     groups.push_back(traffic_group(Profile::reference, 1.0, 200, 0, 11));
     groups.push_back(traffic_group(Profile::reference, 6.0, 300, 5, 12));
@@ -1509,7 +1529,11 @@ int main(int argc, char** argv)
             events += group.planes.size();
             const uint64_t slowest = std::min({pacing.decoder, pacing.ready, pacing.work, pacing.claim});
             const uint64_t limit = (20000 + 400 * group.planes.size() + 8 * hits) * 100 / slowest;
+            const uint64_t group_begin = bench.cycles();
             timeouts += !bench.run(limit, group.name + ", " + pacing.name);
+            if (group.timed && pacing.ready == 100 && pacing.work == 100)
+                std::printf("%s, %s: %llu cycles for %zu planes\n", group.name.c_str(), pacing.name,
+                            static_cast<unsigned long long>(bench.cycles() - group_begin), group.planes.size());
         }
         std::printf("%-28s %6llu planes %9llu cycles\n", pacing.name, static_cast<unsigned long long>(events),
                     static_cast<unsigned long long>(bench.cycles() - begin));
