@@ -176,6 +176,12 @@ module plane_labeller (
     logic        fetch_wait;
     logic        fetch_land;
     run_t        fetched;
+    run_t        ahead [2];
+    logic [1:0]  ahead_count;
+    logic        ahead_room;
+    logic        refill;
+    logic        ahead_push;
+    logic        ahead_pop;
     logic [8:0]  fetch_next;
     logic [8:0]  fetch_length;
     logic        fetch_more;
@@ -309,11 +315,27 @@ module plane_labeller (
     assign run_label   = pipe_valid && pipe_fresh ? label_next[11:0] : root;
     assign current_run = {run_start, run_stop, run_label};
     assign fetch_busy  = fetch_go || fetch_wait || fetch_land;
-    assign fetch_issue = !second_valid && !fetch_busy && fetch_more;
+    assign fetch_issue = ahead_room && fetch_more;
+
+    // Reads run ahead of the second run, at most two between the table and
+    // the queue, so that a column of many short runs is not read one run per
+    // four cycles. A landed run goes straight to the second run when that is
+    // free and the queue is empty.
+    always_comb begin
+        case ({fetch_go, fetch_wait, fetch_land})
+            3'b000:                    ahead_room = ahead_count != 2'd2;
+            3'b100, 3'b010, 3'b001:    ahead_room = ahead_count == 2'd0;
+            default:                   ahead_room = 1'b0;
+        endcase
+    end
 
     // The second run is settled when it holds the next run of the list or
     // the list has no more.
-    assign shift_ok    = !fetch_busy && (second_valid || !fetch_more);
+    assign shift_ok    = second_valid || !fetch_busy && !fetch_more && ahead_count == 2'd0;
+
+    assign refill      = (ahead_count != 2'd0 || fetch_land && !fetch_drop) && (!second_valid || do_shift);
+    assign ahead_pop   = refill && ahead_count != 2'd0;
+    assign ahead_push  = fetch_land && !fetch_drop && !(refill && ahead_count == 2'd0);
 
     // A column change is made once per token, at once when the token can
     // pass in the same cycle, otherwise before the retry. Right after a
@@ -416,6 +438,7 @@ module plane_labeller (
             fetch_length   <= 9'd0;
             fetch_more     <= 1'b0;
             fetch_drop     <= 1'b0;
+            ahead_count    <= 2'd0;
             column_runs    <= 9'd0;
             column_half    <= 1'b0;
             token_ended    <= 1'b0;
@@ -429,12 +452,22 @@ module plane_labeller (
             fetch_land <= fetch_wait;
             if (fetch_wait)
                 fetched <= runs_a_rdata;
-            if (fetch_land) begin
-                if (!fetch_drop) begin
-                    second       <= fetched;
-                    second_valid <= 1'b1;
-                end
+            if (fetch_land)
                 fetch_drop <= 1'b0;
+
+            // Run queue between the table and the second run
+            if (ahead_pop)
+                ahead[0] <= ahead[1];
+            if (ahead_push) begin
+                if (ahead_count == 2'd0 || ahead_count == 2'd1 && ahead_pop)
+                    ahead[0] <= fetched;
+                else
+                    ahead[1] <= fetched;
+            end
+            ahead_count <= ahead_count + 2'(ahead_push) - 2'(ahead_pop);
+            if (refill) begin
+                second       <= ahead_count != 2'd0 ? ahead[0] : fetched;
+                second_valid <= 1'b1;
             end
             if (fetch_issue) begin
                 fetch_go   <= 1'b1;
@@ -471,13 +504,15 @@ module plane_labeller (
                 fetch_length   <= adjacent && column_runs >= 9'd2 ? column_runs + 9'd1 : 9'd2;
                 fetch_more     <= adjacent && column_runs >= 9'd2;
                 fetch_drop     <= fetch_issue;
+                ahead_count    <= 2'd0;
             end
 
             // Passing a previous run
             if (do_shift) begin
-                head         <= second;
-                head_valid   <= second_valid;
-                second_valid <= 1'b0;
+                head       <= second;
+                head_valid <= second_valid;
+                if (!refill)
+                    second_valid <= 1'b0;
             end
 
             if (stage1_go) begin
