@@ -14,6 +14,7 @@ module control_unit #(
     input  logic             rst_eth_n,
     input  logic             clk_ctrl,
     input  logic             rst_ctrl_n,
+    input  logic             rst_power_n,
 
     // port 0 requests and responses, clk_eth
     input  logic             req_valid,
@@ -178,6 +179,7 @@ module control_unit #(
     ) registers (
         .clk_ctrl         (clk_ctrl),
         .rst_ctrl_n       (rst_ctrl_n),
+        .rst_power_n      (rst_power_n),
         .access_valid     (local_valid),
         .access_word      (local_word),
         .access_ready     (local_ready),

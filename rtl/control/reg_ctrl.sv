@@ -10,6 +10,7 @@ module reg_ctrl #(
 ) (
     input  logic        clk_ctrl,
     input  logic        rst_ctrl_n,
+    input  logic        rst_power_n,
 
     // access from the bus
     input  logic        access_valid,
@@ -249,7 +250,9 @@ module reg_ctrl #(
         end
     end
 
-    assign phy_reset_n = rst_ctrl_n && !phy_reset;
+    // The PHYs follow the power-up reset, not rst_ctrl_n, so that a reset of
+    // the register domain leaves the Ethernet links up.
+    assign phy_reset_n = rst_power_n && !phy_reset;
 
     // =========================================================================
     // Deferred resets and reconfiguration

@@ -150,9 +150,11 @@ module reset_control #(
         .rst_n  (rst_ctrl_n)
     );
 
-    // rst_power_n resets the supervisor. It follows power-up and the PLL_L
-    // lock but no software request, because a supervisor restarted in its
-    // loss state would hold the links and close the open events incomplete.
+    // rst_power_n resets the supervisor and holds phy_reset_n low. It follows
+    // power-up and the PLL_L lock but no software request, because a
+    // supervisor restarted in its loss state would hold the links and close
+    // the open events incomplete, and a PHY reset would drop the Ethernet
+    // links.
     reset_sync power_reset (
         .clk    (clk_ctrl),
         .arst_n (power_good && pll_local_locked),

@@ -27,6 +27,7 @@ module timing_unit #(
     output logic        rst_core_n,
     output logic        rst_eth_n,
     output logic        rst_ctrl_n,
+    output logic        rst_power_n,
     output logic [3:0]  rst_rx_n,
 
     // registers (clk_ctrl)
@@ -96,7 +97,6 @@ module timing_unit #(
     logic select_local;
     logic timing_selected;
     logic link_hold;
-    logic rst_power_n;
 
     clock_switch core_switch (
         .clk_ctrl        (clk_ctrl),

@@ -39,7 +39,7 @@ module hub_top (
     // -------------------------------------------------------------------------
 
     logic clk_bx, clk_link, clk_core, clk_eth, clk_eth_90, clk_ctrl;
-    logic rst_bx_n, rst_link_n, rst_core_n, rst_eth_n, rst_ctrl_n;
+    logic rst_bx_n, rst_link_n, rst_core_n, rst_eth_n, rst_ctrl_n, rst_power_n;
     logic [3:0] rst_rx_n;
 
     logic [8:0]  reset_request, domain_in_reset;
@@ -71,6 +71,7 @@ module hub_top (
         .rst_core_n       (rst_core_n),
         .rst_eth_n        (rst_eth_n),
         .rst_ctrl_n       (rst_ctrl_n),
+        .rst_power_n      (rst_power_n),
         .rst_rx_n         (rst_rx_n),
         .reset_request    (reset_request),
         .domain_in_reset  (domain_in_reset),
@@ -382,6 +383,7 @@ module hub_top (
         .rst_eth_n        (rst_eth_n),
         .clk_ctrl         (clk_ctrl),
         .rst_ctrl_n       (rst_ctrl_n),
+        .rst_power_n      (rst_power_n),
         .req_valid        (req_valid),
         .req_ready        (req_ready),
         .req_type         (req_type),
