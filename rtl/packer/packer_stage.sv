@@ -222,7 +222,6 @@ module packer_stage (
     logic [12:0] words_plus;
     logic [9:0]  room;
     logic        is_long;
-    logic        truncated;
     logic        flush;
     logic        finish;
     logic        queue_full;
@@ -296,7 +295,7 @@ module packer_stage (
     logic        below_max;
     logic        last_fits;
 
-    // Words past MAX_WORDS are dropped and the record is counted as cut.
+    // Words past MAX_WORDS are dropped.
     assign at_max     = words == MAX_WORDS;
     assign below_max  = words == MAX_WORDS - 13'd1;
     assign emit       = pack && (total[3] || input_final && total != 5'd0);
@@ -321,7 +320,6 @@ module packer_stage (
     logic [12:0] final_words;
     logic [48:0] final_header;
     logic        final_resync;
-    logic        final_cut;
     logic        stored_late;
     logic        closed_late;
 
@@ -333,7 +331,6 @@ module packer_stage (
             words_plus  <= 13'd2;
             room        <= capacity - 10'd1;
             is_long     <= 1'b0;
-            truncated   <= 1'b0;
             flush       <= 1'b0;
             finish      <= 1'b0;
             stored_late <= 1'b0;
@@ -364,8 +361,6 @@ module packer_stage (
                 words   <= next_words;
                 if (stored)
                     words_plus <= words_plus + 13'd1;
-                if (emit && !stored)
-                    truncated <= 1'b1;
 
                 // A leftover partial word goes out in the next cycle.
                 if (input_final) begin
@@ -376,11 +371,9 @@ module packer_stage (
                     final_extra  <= overflow && last_fits;
                     final_header <= input_header;
                     final_resync <= input_resync;
-                    final_cut    <= truncated || emit && !stored || overflow && !last_fits;
                     fill         <= overflow ? total[2:0] : 3'd0;
                     words        <= 13'd1;
                     words_plus   <= 13'd2;
-                    truncated    <= 1'b0;
                 end
             end
         end
@@ -424,8 +417,8 @@ module packer_stage (
     // Counters
     // -------------------------------------------------------------------------
 
+    // record_header[47] is the truncated bit, header bit 48 of the record
     logic counted;
-    logic counted_cut;
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
@@ -436,10 +429,9 @@ module packer_stage (
             counted <= push;
             if (counted) begin
                 count_long      <= count_long + 16'(record_long);
-                count_truncated <= count_truncated + 16'(counted_cut);
+                count_truncated <= count_truncated + 16'(record_header[47]);
             end
         end
-        counted_cut <= final_cut;
     end
 
 endmodule

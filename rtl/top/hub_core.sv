@@ -72,6 +72,8 @@ module hub_core (
     output logic [3:0][15:0]  count_epoch_old,
     output logic [3:0][15:0]  count_far_ahead,
     output logic [3:0][15:0]  count_starved,
+    output logic [15:0]       count_long,
+    output logic [15:0]       count_truncated,
     output logic [15:0]       link_idle,
     output logic [15:0][15:0] link_latency,
     output logic [15:0]       drop_valid,
@@ -500,8 +502,8 @@ module hub_core (
         .count_epoch_old  (count_epoch_old),
         .count_far_ahead  (count_far_ahead),
         .count_starved    (count_starved),
-        .count_long       (),
-        .count_truncated  (),
+        .count_long       (count_long),
+        .count_truncated  (count_truncated),
         .count_discarded  (count_discarded)
     );
 

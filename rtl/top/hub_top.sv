@@ -182,6 +182,7 @@ module hub_top (
     logic [3:0]        host_starved;
     logic [3:0][12:0]  bank_free;
     logic [3:0][15:0]  count_epoch_old, count_far_ahead, count_starved;
+    logic [15:0]       count_long, count_truncated;
     logic [15:0]       link_idle;
     logic [15:0][15:0] link_latency;
     logic [15:0]       drop_valid;
@@ -246,6 +247,8 @@ module hub_top (
         .count_epoch_old   (count_epoch_old),
         .count_far_ahead   (count_far_ahead),
         .count_starved     (count_starved),
+        .count_long        (count_long),
+        .count_truncated   (count_truncated),
         .link_idle         (link_idle),
         .link_latency      (link_latency),
         .drop_valid        (drop_valid),
@@ -475,8 +478,8 @@ module hub_top (
         .count_epoch_old   (count_epoch_old),
         .count_far_ahead   (count_far_ahead),
         .count_starved     (count_starved),
-        .count_long        ('0),
-        .count_truncated   ('0),
+        .count_long        (count_long),
+        .count_truncated   (count_truncated),
         .count_discarded   (count_discarded),
         .inject_arm        (inject_arm),
         .inject_flip       (inject_flip),
