@@ -37,7 +37,9 @@ is valid.
                                    frames
    mdc               out    1      MDIO clock, at most 2.5 MHz
    mdio              inout  1      clause 22 management data
-   phy_reset_n       out    1      PHY reset, register driven
+   phy_reset_n       out    1      PHY reset, low until the power-up delay has ended
+                                   and PLL_L is locked, and while PHY_CONTROL bit 0
+                                   is set
    clk_osc           in     1      25 MHz local oscillator to PLL_L and PLL_F
    flash_cs_n        out    1      SPI flash select, clock through USRMCLK
    flash_mosi        out    1      SPI data to the flash
@@ -63,7 +65,8 @@ below, and no port of that domain accepts a transfer.
    clk_eth         a frame already on the wire is finished, no frame starts,
                    rgmii_tx_ctl is low after that frame, received frames are
                    dropped
-   clk_ctrl        register requests are not answered, mdc, flash and I2C idle
+   clk_ctrl        register requests are not answered, mdc, flash and I2C idle,
+                   phy_reset_n is high and the PHYs keep their links
    clk_rxN         port N's received frames are dropped and its link is down
    ==============  ===============================================================
 

@@ -387,8 +387,10 @@ answer. The registers are listed in the following table.
    0x0348   ``PHY_CONTROL``   RW      0      PHY reset (0), drives ``phy_reset_n`` low
    =======  ================  ======  =====  ==============================================
 
-A command written while busy is ignored. ``phy_reset_n`` is also low during
-a ``clk_ctrl`` reset.
+A command written while busy is ignored. ``phy_reset_n`` is also low from
+power-up until the supervisor's power-up reset is released, which needs
+``PLL_L`` in lock. A ``clk_ctrl`` reset clears ``PHY_CONTROL`` but does not
+reset the PHYs, so the Ethernet links stay up.
 
 4 Core Page
 ===========
@@ -474,7 +476,7 @@ word in each group of four.
    0x1880 + 4 h    ``FAR_AHEAD``       RO      \-      grants more than 64 ahead
    0x1890 + 4 h    ``STARVED``         RO      \-      times host ``h`` was found starved
    0x18A0          ``LONG_RECORDS``    RO      \-      records longer than a MEP
-   0x18A4          ``TRUNCATED``       RO      \-      records with the truncated bit
+   0x18A4          ``TRUNCATED``       RO      \-      records with header bit 48 (truncated) set
    0x18A8          ``LONG_DISCARDED``  RO      \-      long records whose rest was discarded
                                                        because their host stopped
                                                        (specification 6.2)
