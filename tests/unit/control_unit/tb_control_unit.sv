@@ -88,6 +88,7 @@ module tb_control_unit;
         .rst_eth_n        (rst_eth_n),
         .clk_ctrl         (clk_ctrl),
         .rst_ctrl_n       (rst_ctrl_n),
+        .rst_power_n      (1'b1),
         .req_valid        (req_valid),
         .req_ready        (req_ready),
         .req_type         (req_type),
