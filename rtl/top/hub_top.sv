@@ -39,7 +39,7 @@ module hub_top (
     // -------------------------------------------------------------------------
 
     logic clk_bx, clk_link, clk_core, clk_eth, clk_eth_90, clk_ctrl;
-    logic rst_bx_n, rst_link_n, rst_core_n, rst_eth_n, rst_ctrl_n;
+    logic rst_bx_n, rst_link_n, rst_core_n, rst_eth_n, rst_ctrl_n, rst_power_n;
     logic [3:0] rst_rx_n;
 
     logic [8:0]  reset_request, domain_in_reset;
@@ -71,6 +71,7 @@ module hub_top (
         .rst_core_n       (rst_core_n),
         .rst_eth_n        (rst_eth_n),
         .rst_ctrl_n       (rst_ctrl_n),
+        .rst_power_n      (rst_power_n),
         .rst_rx_n         (rst_rx_n),
         .reset_request    (reset_request),
         .domain_in_reset  (domain_in_reset),
@@ -181,6 +182,7 @@ module hub_top (
     logic [3:0]        host_starved;
     logic [3:0][12:0]  bank_free;
     logic [3:0][15:0]  count_epoch_old, count_far_ahead, count_starved;
+    logic [15:0]       count_long, count_truncated;
     logic [15:0]       link_idle;
     logic [15:0][15:0] link_latency;
     logic [15:0]       drop_valid;
@@ -245,6 +247,8 @@ module hub_top (
         .count_epoch_old   (count_epoch_old),
         .count_far_ahead   (count_far_ahead),
         .count_starved     (count_starved),
+        .count_long        (count_long),
+        .count_truncated   (count_truncated),
         .link_idle         (link_idle),
         .link_latency      (link_latency),
         .drop_valid        (drop_valid),
@@ -382,6 +386,7 @@ module hub_top (
         .rst_eth_n        (rst_eth_n),
         .clk_ctrl         (clk_ctrl),
         .rst_ctrl_n       (rst_ctrl_n),
+        .rst_power_n      (rst_power_n),
         .req_valid        (req_valid),
         .req_ready        (req_ready),
         .req_type         (req_type),
@@ -473,8 +478,8 @@ module hub_top (
         .count_epoch_old   (count_epoch_old),
         .count_far_ahead   (count_far_ahead),
         .count_starved     (count_starved),
-        .count_long        ('0),
-        .count_truncated   ('0),
+        .count_long        (count_long),
+        .count_truncated   (count_truncated),
         .count_discarded   (count_discarded),
         .inject_arm        (inject_arm),
         .inject_flip       (inject_flip),
