@@ -4,6 +4,7 @@
 
 module aligner_link (
     input  logic        clk_core,
+    input  logic        rst_core_n,
 
     input  logic        next_valid,
     // Count bits above the step width are never compared
@@ -15,6 +16,10 @@ module aligner_link (
     input  logic        link_idle,
     input  logic        link_usable,
     input  logic [15:0] latency,
+    input  logic        claim,
+    input  logic        time_running,
+    input  logic [1:0]  time_epoch,
+    input  logic [19:0] time_count,
 
     input  logic [1:0]  walk_epoch,
     input  logic [1:0]  epoch_next,
@@ -43,7 +48,8 @@ module aligner_link (
     output logic        late_next,
     output logic        ahead,
     output logic        moved,
-    output logic        missing,
+    output logic        missing_now,
+    output logic        missing_next,
     output logic        dropped,
     output logic        stale_epoch
 );
@@ -145,9 +151,71 @@ module aligner_link (
      ahead} <= (zero_low && zero_high) ? when_adjacent : when_far;
 
     moved       <= !link_usable || (next_valid && later_epoch) || (quiet && previous_quiet);
-    missing     <= !link_usable;
     dropped     <= next_dropped;
     stale_epoch <= earlier_epoch;
+  end
+
+  // ============================================================================
+  // Events from before the link became usable
+  // ============================================================================
+
+  // A link that becomes usable while data is accepted (after a link reset, a
+  // timing loss or a retraining) aligns at its first comma, so the fragments
+  // sent before that comma are lost without a trace. Until its first claim,
+  // every event before the time of the rise for which it offers no fragment
+  // flags it missing. The first claim shows that every later fragment
+  // arrived. A rise while the time stands still needs no flag, because
+  // nothing is accepted before the next event-ID reset.
+  logic        usable_last;
+  logic        doubt;
+  logic        doubt_settled;
+  logic [1:0]  rise_epoch;
+  logic [19:0] rise_count;
+  logic [19:0] rise_step;
+  logic        rise_same;
+  logic        rise_later;
+  logic        rise_ahead;
+  logic        before_x;
+  logic        before_n;
+  logic        rise_reached;
+
+  assign rise_step  = rise_count - walk_count;
+  assign rise_same  = rise_epoch == walk_epoch;
+  assign rise_later = rise_epoch == epoch_next;
+  assign rise_ahead = rise_same && !(rise_step[19] && rise_step[18]);
+  assign before_x   = rise_later || (rise_ahead && rise_step != 20'd0);
+  assign before_n   = rise_later || (rise_ahead && rise_step[19:1] != 19'd0);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      usable_last   <= 1'b0;
+      doubt         <= 1'b0;
+      doubt_settled <= 1'b0;
+    end else begin
+      usable_last <= link_usable;
+      if (link_usable && !usable_last && time_running) begin
+        doubt         <= 1'b1;
+        doubt_settled <= 1'b0;
+      end else begin
+        doubt_settled <= doubt;
+        if (claim || (doubt_settled && rise_reached))
+          doubt <= 1'b0;
+      end
+    end
+  end
+
+  // loaded on every rise, so that no reset decides the load
+  always_ff @(posedge clk_core) begin
+    if (link_usable && !usable_last) begin
+      rise_epoch <= time_epoch;
+      rise_count <= time_count;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rise_reached <= !before_x;
+    missing_now  <= !link_usable || (doubt && before_x && !(zero_low && zero_high && present_x));
+    missing_next <= !link_usable || (doubt && before_n && !(zero_low && zero_high && present_n));
   end
 
 endmodule

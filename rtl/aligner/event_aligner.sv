@@ -164,6 +164,24 @@ module event_aligner (
     quiet_span     <= {1'b0, latency_max} + 17'd3;
   end
 
+  // The hub time stands still while data is not accepted. The count steps
+  // every second cycle, so eight cycles without a step mean it has stopped.
+  logic [39:0] time_last;
+  logic [2:0]  time_still;
+  logic        time_running;
+
+  always_ff @(posedge clk_core) begin
+    time_last <= current_time;
+    if (!rst_core_n)
+      time_still <= 3'd7;
+    else if (current_time != time_last)
+      time_still <= 3'd0;
+    else if (time_still != 3'd7)
+      time_still <= time_still + 3'd1;
+  end
+
+  assign time_running = time_still != 3'd7;
+
   // The previous context is finished by age once the current count has run
   // past the window, because its last ID is T_previous - T_current.
   always_ff @(posedge clk_core) begin
@@ -299,7 +317,7 @@ module event_aligner (
   logic [15:0]      late_now,    late_next;
   logic [15:0]      ahead;
   logic [15:0]      moved;
-  logic [15:0]      missing;
+  logic [15:0]      missing_now, missing_next;
   logic [15:0]      dropped;
   logic [15:0]      truncated;
   logic [15:0]      stale_epoch;
@@ -310,6 +328,7 @@ module event_aligner (
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     aligner_link u_link (
         .clk_core      (clk_core),
+        .rst_core_n    (rst_core_n),
         .next_valid    (next_valid[k]),
         .next_id       (next_id[k]),
         .next_done     (next_done[k]),
@@ -317,6 +336,10 @@ module event_aligner (
         .link_idle     (link_idle[k]),
         .link_usable   (link_usable[k]),
         .latency       (latency[k]),
+        .claim         (claim[k]),
+        .time_running  (time_running),
+        .time_epoch    (current_time[33:32]),
+        .time_count    (current_time[19:0]),
         .walk_epoch    (copy_epoch[k / 4]),
         .epoch_next    (copy_epoch_next[k / 4]),
         .walk_count    (copy_count[k / 4]),
@@ -343,7 +366,8 @@ module event_aligner (
         .late_next     (late_next[k]),
         .ahead         (ahead[k]),
         .moved         (moved[k]),
-        .missing       (missing[k]),
+        .missing_now   (missing_now[k]),
+        .missing_next  (missing_next[k]),
         .dropped       (dropped[k]),
         .stale_epoch   (stale_epoch[k])
     );
@@ -587,7 +611,7 @@ module event_aligner (
       event_source     <= calib_match;
       event_resync     <= resync_pending;
       event_incomplete <= advanced ? open_next : open_now;
-      event_missing    <= missing;
+      event_missing    <= advanced ? missing_next : missing_now;
       event_dropped    <= ready_sel & dropped;
       event_truncated  <= ready_sel & truncated;
       for (int p = 0; p < 4; p++)

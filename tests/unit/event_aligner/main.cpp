@@ -29,6 +29,7 @@ constexpr double   kCyclesPerChar   = 2.5;
 constexpr unsigned kCommaCycles     = 3;
 constexpr unsigned kCalibrationLead = 32;
 constexpr unsigned kUsableSlack     = 8;
+constexpr unsigned kRiseSlack       = 2;
 constexpr uint32_t kPreviousSpan    = 8192;
 constexpr uint32_t kWindow          = 4096;
 constexpr uint32_t kLatencySlack    = 24;
@@ -111,6 +112,10 @@ struct Link {
     uint64_t max_head = 0;
     int64_t  idle_reach[256];
     std::vector<std::pair<uint64_t, uint64_t>> down;
+
+    // usable again while the time ran, and no claim since
+    bool     doubt = false;
+    uint64_t rise_id = 0;
 };
 
 struct ClosureView {
@@ -475,6 +480,10 @@ void Bench::set_usable(unsigned link, bool usable)
         state.down.push_back({now_, kOpen});
     else if (!state.down.empty())
         state.down.back().second = now_;
+    if (usable && running_) {
+        state.doubt = true;
+        state.rise_id = make_id(epoch_, uint64_t(time_current()));
+    }
 }
 
 // -----------------------------------------------------------------------------
@@ -619,6 +628,7 @@ void Bench::observe_claims(uint16_t claim)
         if (!((claim >> k) & 1))
             continue;
         Link& link = links_[k];
+        link.doubt = false;
         FragmentPointer head;
         if (!link.offered.empty())
             head = link.offered.front();
@@ -795,9 +805,17 @@ void Bench::check_event(uint64_t id, Expected& event, const Descriptor& descript
                           "event %010llx flags link %u before T - L - W passed it (cycle %llu)", shown, k,
                           (unsigned long long)event.first_valid);
         }
+        // A link usable again since a rise at rise_id, without a claim since,
+        // may have lost the fragments of the events before the rise.
+        const Link& state = links_[k];
+        const bool doubted = state.doubt && id < state.rise_id + kRiseSlack;
         if (missing)
-            checks.expect(event.down_any & bit, "missing_usable",
+            checks.expect((event.down_any & bit) || doubted, "missing_usable",
                           "event %010llx flags link %u missing while it was usable", shown, k);
+        if (state.doubt && id + kRiseSlack < state.rise_id && !claimed && !(event.published & bit))
+            checks.expect(missing, "missing_rise",
+                          "event %010llx before link %u became usable at %010llx does not flag it", shown, k,
+                          (unsigned long long)state.rise_id);
         if (!claimed && !incomplete && !missing)
             checks.expect(event.justified & bit, "closed_early",
                           "event %010llx closed at cycle %llu before link %u had closed it", shown,
