@@ -196,6 +196,8 @@ void Bench::step()
                     pll_t_period_ = std::clamp<int64_t>(period, 20000, 60000);
                 }
                 pll_t_input_ = t;
+                if (pll_t_good_ >= kLockPeriods && !pll_t_lock_)
+                    frontends_.timing_locked(t);
                 if (pll_t_good_ >= kLockPeriods)
                     pll_t_lock_ = true;
                 pll_t_start_ = t;
@@ -535,6 +537,8 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
     } else if (verb == "single" && w.size() == 3) {
         frontends_.add_single(arg(1), static_cast<unsigned>(arg(2)));
     } else if (verb == "ttc" && w.size() >= 2) {
+        if (w[1] != "resume")
+            checker_->timing_lost(extended_id(frontends_.epoch(), static_cast<int64_t>(frontends_.count())));
         if (w[1] == "stop_high")
             ttc_mode_ = TtcMode::stop_high;
         else if (w[1] == "stop_low")
@@ -544,6 +548,7 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
         else if (w[1] == "resume") {
             ttc_mode_ = TtcMode::run;
             ttc_half_ = kTtcPeriod / 2;
+            frontends_.realign_after_lock();
             if (ttc_next_ == kNever)
                 ttc_next_ = now_ + ttc_half_;
         } else
@@ -688,6 +693,8 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
     frontends_.on_calibration = [&checker](uint64_t id) { checker.calibration(id); };
     frontends_.on_sent = [&checker](unsigned link, uint64_t id) { checker.sent(link, id); };
     frontends_.on_discard = [&checker](uint64_t id) { checker.tolerate(id, id); };
+    frontends_.on_realign = [&checker](unsigned link, uint64_t id) { checker.realigned(link, id); };
+    frontends_.set_lock_hold(static_cast<int64_t>(s.lock_hold ? s.lock_hold : 1000) * 1024000);
     obey_throttle_ = s.obey_throttle;
     for (unsigned n = 0; n < 4; ++n) {
         Host* host = hosts_[n].get();

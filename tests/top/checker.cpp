@@ -4,6 +4,7 @@
 
 #include "checker.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 
@@ -72,6 +73,28 @@ void Checker::fragment(const SentFragment& sent)
 {
     builder_.add(sent.link, sent.result);
     ++unsent_[sent.event_id];
+    fragment_links_[sent.event_id] |= static_cast<uint16_t>(1u << sent.link);
+}
+
+void Checker::timing_lost(uint64_t from)
+{
+    for (Blind& b : blind_)
+        b = Blind{true, from, false, 0};
+}
+
+void Checker::realigned(unsigned link, uint64_t bound)
+{
+    Blind& b = blind_[link % kLinks];
+    if (b.open && !b.bounded) {
+        b.bounded = true;
+        b.bound = bound;
+    }
+}
+
+bool Checker::blind(unsigned link, uint64_t id) const
+{
+    const Blind& b = blind_[link];
+    return b.open && id >= b.from && (!b.bounded || id < b.bound);
 }
 
 void Checker::crossing(uint64_t event_id)
@@ -274,7 +297,39 @@ void Checker::record(const uint8_t* data, size_t size, bool lost, unsigned host)
             records.error(name + ": " + errors.front());
         return;
     }
+    uint16_t links = 0;
+    if (!e.falsified && flagged_missing(e, data, size, links)) {
+        flagged_.push_back({id, links});
+        return;
+    }
     records.error(name + ": " + describe(bytes, data, size));
+}
+
+// The record equals the expected one with the fragments of its missing links
+// taken out, and each of those links was still out when the event was sent.
+bool Checker::flagged_missing(const Expected& e, const uint8_t* data, size_t size, uint16_t& links) const
+{
+    ParsedRecord got;
+    if (!parse_record(data, size, got).empty() || !got.flags.missing)
+        return false;
+    links = got.flags.missing;
+
+    EventRecordInput input = e.input;
+    for (unsigned k = 0; k < kLinks; ++k) {
+        const uint16_t bit = static_cast<uint16_t>(1u << k);
+        if (!(links & bit))
+            continue;
+        if (!blind(k, input.event_id))
+            return false;
+        auto& plane = input.planes[k / kRegions];
+        plane.erase(std::remove_if(plane.begin(), plane.end(), [k](uint32_t address) { return address >> 17 == k % kRegions; }),
+                    plane.end());
+        input.flags.truncated &= static_cast<uint16_t>(~bit);
+        input.flags.dropped &= static_cast<uint16_t>(~bit);
+    }
+    input.flags.missing |= links;
+    const std::vector<uint8_t> bytes = event_record(input);
+    return bytes.size() == size && std::equal(bytes.begin(), bytes.end(), data);
 }
 
 std::string Checker::describe(const std::vector<uint8_t>& expected, const uint8_t* data, size_t size) const
@@ -326,8 +381,33 @@ void Checker::finish(std::vector<CheckResult>& results)
             ++tolerated_missing;
             continue;
         }
+        const auto sent = fragment_links_.find(entry.first);
+        bool unseen = sent != fragment_links_.end() && sent->second != 0;
+        for (unsigned k = 0; unseen && k < kLinks; ++k)
+            if ((sent->second >> k) & 1)
+                unseen = blind(k, entry.first);
+        if (unseen) {
+            ++blind_absent_;
+            continue;
+        }
         ++missing;
         lossless.error(event_text(entry.first) + " never arrived");
+    }
+
+    // a bound learnt after a record was accepted must still cover it
+    for (const auto& entry : flagged_)
+        for (unsigned k = 0; k < kLinks; ++k)
+            if (((entry.second >> k) & 1) && !blind(k, entry.first))
+                records.error("host record " + event_text(entry.first) + " flags link " + std::to_string(k) +
+                              " missing after its first comma from " + event_text(blind_[k].bound));
+    if (!flagged_.empty() || blind_absent_) {
+        std::string bounds;
+        for (unsigned k = 0; k < kLinks; ++k)
+            if (blind_[k].open && blind_[k].bounded)
+                bounds += (bounds.empty() ? "" : ", ") + std::to_string(k) + " " + event_text(blind_[k].bound).substr(6);
+        records.note(std::to_string(flagged_.size()) + " records flag a link missing before its first comma after "
+                     "the link reset, " + std::to_string(blind_absent_) + " events had fragments only on such links; "
+                     "realignment bounds by link: " + bounds);
     }
 
     results.push_back(records.result(std::to_string(exact_) + " of " + std::to_string(received_) +

@@ -53,6 +53,13 @@ public:
     void tolerate(uint64_t from, uint64_t to) { tolerated_.push_back({from, to}); }
     void flag_truncation(bool expected) { truncation_flagged_ = expected; }
 
+    // A timing loss takes every link out until it realigns at its first comma
+    // after the link reset. Until then its fragments can be lost, but only in
+    // records that flag it missing, and an event whose fragments were all on
+    // such links can have no record.
+    void timing_lost(uint64_t from);
+    void realigned(unsigned link, uint64_t bound);
+
     // Deliberate faults of the bad cases: the next record expected with its
     // source bit inverted, or an event that is never sent
     void falsify(const std::string& kind);
@@ -94,7 +101,16 @@ private:
         bool part_lost = false;
     };
 
+    struct Blind {
+        bool open = false;
+        uint64_t from = 0;
+        bool bounded = false;
+        uint64_t bound = 0;
+    };
+
     bool tolerated(uint64_t id) const;
+    bool blind(unsigned link, uint64_t id) const;
+    bool flagged_missing(const Expected& e, const uint8_t* data, size_t size, uint16_t& links) const;
     void record(const uint8_t* data, size_t size, bool lost, unsigned host);
     std::string describe(const std::vector<uint8_t>& expected, const uint8_t* data, size_t size) const;
 
@@ -106,6 +122,10 @@ private:
     std::map<uint64_t, unsigned> unsent_;
     std::set<uint64_t> due_;
     std::vector<std::pair<uint64_t, uint64_t>> tolerated_;
+    std::array<Blind, hubmodel::kLinks> blind_;
+    std::map<uint64_t, uint16_t> fragment_links_;
+    std::vector<std::pair<uint64_t, uint16_t>> flagged_;  // records accepted with links flagged missing
+    uint64_t blind_absent_ = 0;
     std::array<HostStream, 4> hosts_;
     std::array<uint32_t, 4> next_sequence_{};  // as the last MEP on the wire shows it
     uint64_t expected_total_ = 0;

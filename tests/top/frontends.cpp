@@ -11,6 +11,20 @@ namespace tb {
 
 using namespace hubmodel;
 
+namespace {
+
+// The hub counts eight crossings ahead of the front ends (the relay delay),
+// and its link stage sees the comma within the round trip of the longest
+// cable and a few clk_core cycles, under four crossings in all.
+constexpr uint64_t kRealignSlack = 8 + 4;
+
+// The switch back to PLL_T and the release of the link reset follow the lock
+// hold within about 650 ns (specification, Section 12.3) and the clk_ctrl
+// synchronizers, all well inside 2 us.
+constexpr int64_t kReleaseMargin = 2000000;
+
+}  // namespace
+
 int64_t EdgeHistory::find(int64_t time) const
 {
     if (count_ == 0)
@@ -210,6 +224,16 @@ void FrontEnds::crossing_done(uint64_t physical)
     }
 }
 
+void FrontEnds::timing_locked(int64_t time)
+{
+    if (!lock_awaited_)
+        return;
+    lock_awaited_ = false;
+    realign_time_ = time + lock_hold_ps_ + kReleaseMargin;
+    for (auto& link : links_)
+        link.realign_watch = true;
+}
+
 void FrontEnds::add_isolated(uint16_t links, unsigned hits, bool discard)
 {
     for (unsigned k = 0; k < kLinks; ++k)
@@ -239,6 +263,11 @@ void FrontEnds::make_slot(unsigned link)
 {
     Link& l = links_[link];
     const Character c = l.queue.next();
+    if (l.realign_watch && c.k && c.byte == kComma && sample_time_ >= realign_time_) {
+        l.realign_watch = false;
+        if (on_realign)
+            on_realign(link, extended_id(epoch_, static_cast<int64_t>(count_ + kRealignSlack)));
+    }
     if (c.k && c.byte == kEof && !l.in_flight.empty()) {
         const uint64_t id = l.in_flight.front();
         l.in_flight.pop_front();
@@ -267,6 +296,7 @@ bool FrontEnds::bit(unsigned link, uint64_t index)
 bool FrontEnds::sample(unsigned link, int64_t time, int64_t tap_delay, const EdgeHistory& edges, uint64_t random)
 {
     const int64_t at = time - tap_delay - static_cast<int64_t>(std::llround(phase_ps(link, time)));
+    sample_time_ = at;
     const int64_t found = edges.find(at);
     if (found < 0)
         return false;

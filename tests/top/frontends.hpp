@@ -77,6 +77,14 @@ public:
     void hold(bool on) { held_ = on; }
     void set_calibration_delay(unsigned crossings) { calibration_delay_ = crossings; }
 
+    // After a timing loss, the first comma each link sends once the link
+    // reset has surely ended is reported through on_realign, with the latest
+    // hub event ID in which the link can realign. The link reset ends after
+    // PLL_T has held lock for the lock hold.
+    void set_lock_hold(int64_t ps) { lock_hold_ps_ = ps; }
+    void realign_after_lock() { lock_awaited_ = true; }
+    void timing_locked(int64_t time);
+
     bool queues_idle() const;
     uint64_t count() const { return count_; }
     uint8_t epoch() const { return epoch_; }
@@ -91,6 +99,7 @@ public:
     std::function<void(unsigned link, uint64_t event_id)> on_sent;
     std::function<void(uint64_t event_id, const hubmodel::Crossing&)> on_crossing;
     std::function<void(uint64_t event_id)> on_discard;  // event whose record the hub may discard
+    std::function<void(unsigned link, uint64_t event_id)> on_realign;
 
     double phase_ps(unsigned link, int64_t time) const;
     const CableConfig& cables() const { return cables_; }
@@ -102,6 +111,7 @@ private:
         std::deque<uint16_t> symbols;
         uint64_t first_slot = 0;
         std::deque<uint64_t> in_flight;  // event IDs of queued fragments
+        bool realign_watch = false;
     };
 
     bool bit(unsigned link, uint64_t index);
@@ -110,6 +120,10 @@ private:
 
     CableConfig cables_;
     std::array<Link, 16> links_;
+    int64_t sample_time_ = 0;  // send time of the bit being sampled
+    int64_t realign_time_ = 0;
+    int64_t lock_hold_ps_ = 0;
+    bool lock_awaited_ = false;
     std::array<double, 16> drift_offset_{};
     hubmodel::Rng rng_;
     std::unique_ptr<hubmodel::TrafficGenerator> generator_;
