@@ -25,7 +25,7 @@ module aligner_link (
     input  logic [1:0]  epoch_next,
     input  logic [19:0] walk_count,
     input  logic        capped,
-    input  logic        far,
+    input  logic        distant,
     input  logic [16:0] headroom,
     input  logic        expired,
     input  logic        forced_now,
@@ -90,7 +90,7 @@ module aligner_link (
   // Closed whatever the header says. The idle test takes one more register
   // than the order flags, so it must hold for X + 4 and needs headroom > L.
   always_ff @(posedge clk_core)
-    idle_reached <= capped && (far || headroom > {1'b0, latency});
+    idle_reached <= capped && (distant || headroom > {1'b0, latency});
 
   assign quiet = !next_valid && link_idle;
   assign base  = !link_usable || (quiet && idle_reached);

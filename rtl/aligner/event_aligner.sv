@@ -218,7 +218,7 @@ module event_aligner (
   logic [31:0] headroom_next;
   logic [31:0] headroom;
   logic        capped;
-  logic        far;
+  logic        distant;
   logic        expired;
 
   assign headroom_next = walk_time - walk[31:0];
@@ -232,7 +232,7 @@ module event_aligner (
     in_stale    <= stale_next;
     walk_time   <= (in_previous ? previous_count : current_time[31:0]) - 32'd3;
     headroom    <= headroom_next;
-    far         <= |headroom_next[30:17];
+    distant     <= |headroom_next[30:17];
     expired     <= span_valid && latency_max_valid && !headroom[31]
                    && (|headroom[30:18] || headroom[17:0] >= window_span);
   end
@@ -344,7 +344,7 @@ module event_aligner (
         .epoch_next    (copy_epoch_next[k / 4]),
         .walk_count    (copy_count[k / 4]),
         .capped        (capped),
-        .far           (far),
+        .distant       (distant),
         .headroom      (headroom[16:0]),
         .expired       (expired),
         .forced_now    (forced_now),
