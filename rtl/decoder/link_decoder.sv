@@ -303,6 +303,7 @@ module link_decoder (
   logic       short_body;
   logic       code_bad;
   logic       cut;
+  logic       stale;
   logic [3:0] cause;
   logic [3:0] drop_code;
 
@@ -310,7 +311,8 @@ module link_decoder (
   // the rest follow the cause numbering.
   always_comb begin
     cause = '0;
-    if (code_bad)                          cause = CAUSE_CODE;
+    if (stale)                             cause = CAUSE_WINDOW;
+    else if (code_bad)                     cause = CAUSE_CODE;
     else if (cut)                          cause = CAUSE_CUT;
     else if (short_body || crc16 != 16'h0) cause = CAUSE_PAYLOAD_CRC;
     else if (tree_bad)                     cause = CAUSE_TREE;
@@ -359,6 +361,7 @@ module link_decoder (
       short_body   <= 1'b0;
       code_bad     <= 1'b0;
       cut          <= 1'b0;
+      stale        <= 1'b0;
       aborted      <= 1'b0;
       walk_start   <= 1'b1;
       delay_fill   <= '0;
@@ -383,6 +386,7 @@ module link_decoder (
             short_body   <= 1'b0;
             code_bad     <= 1'b0;
             cut          <= 1'b0;
+            stale        <= 1'b0;
             aborted      <= 1'b0;
             delay_fill   <= '0;
             state        <= HEADER;
@@ -423,15 +427,21 @@ module link_decoder (
           state <= state_t'(state + 4'd1);
         end
 
-        // a flush after the header is offered cuts the fragment off
+        // A header behind the window is still published, and its fragment
+        // ends dropped without its payload. The aligner can reach that event
+        // only after the window has passed it, and a silent drop would let the
+        // link's next header close the event as if the link had no hits.
+        // Only an extension before the start of the epoch has no event to
+        // flag. A flush after the header is offered cuts the fragment off.
         PUBLISH: begin
           if (flush) cut <= 1'b1;
           if (!head_valid) begin
-            if (!(lower || in_window) || !after_start) begin
+            if (!after_start) begin
               drop_valid <= 1'b1;
               state      <= state_t'(flush || cut ? IDLE : SKIP);
             end else begin
               head_valid <= 1'b1;
+              stale      <= !(lower || in_window);
             end
           end else if (head_ready) begin
             head_valid <= 1'b0;
@@ -439,6 +449,9 @@ module link_decoder (
             if (flush || cut) begin
               aborted <= 1'b1;
               state   <= FINISH;
+            end else if (stale) begin
+              aborted <= 1'b1;
+              state   <= SKIP;
             end else begin
               state <= PAYLOAD;
             end

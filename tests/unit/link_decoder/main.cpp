@@ -224,6 +224,7 @@ public:
     size_t hits_compared = 0;
     size_t published_drops = 0;
     size_t silent_drops = 0;
+    size_t stale_expected = 0;
     size_t causes_seen[16] = {};
     size_t causes_expected[16] = {};
     size_t cause_mismatches[16][16] = {};
@@ -384,6 +385,15 @@ private:
                     result.header.epoch == (timing_.current.reset_count & 7) ? timing_.current : timing_.previous;
                 want_drops_.push_back({cause, tag, result.header, result.event_id, context.crossing,
                                        timing_.latency[link_]});
+
+                // A header behind the window is published and ends dropped,
+                // unless its extension falls before the start of the epoch,
+                // where the low 32 bits wrap above T.
+                const int64_t extended = static_cast<int64_t>(result.event_id & 0xFFFFFFFFULL);
+                if (result.cause == DropCause::window && extended <= context.crossing) {
+                    result.published = true;
+                    ++stale_expected;
+                }
             }
             if (result.dropped() && !result.published)
                 ++silent_drops;
@@ -1270,6 +1280,32 @@ void run_directed(Bench& bench, Rng& rng, size_t batch)
         bench.cycle();
     bench.trained = true;
     send_and_compare(bench, {}, batch + 6, "link loss after H3");
+
+    // Small fragments queued behind a 1,024-hit fragment whose hits are held,
+    // as behind a full fragment buffer, while the window passes the first two
+    const int64_t base = timing.current.crossing - timing.latency[link];
+    stream = clean_fragment(rng, header(base - 3000), upper_chains(), "largest, hits held");
+    for (int k = 0; k < 6; ++k) {
+        next = clean_fragment(rng, header(base - 2500 + 500 * k), block(10 + 20 * static_cast<unsigned>(k), 100, 3, 3),
+                              k < 2 ? "behind the window after a stall" : "inside the window after a stall");
+        stream.insert(stream.end(), next.begin(), next.end());
+    }
+    bench.arrival_percent = 101;
+    bench.head_percent = bench.end_percent = 100;
+    bench.hit_percent = 0;
+    for (const Char& c : stream)
+        bench.source().push_back(c);
+    for (int i = 0; i < 2000; ++i)
+        bench.cycle();
+    const size_t compared = bench.fragments_compared;
+    const size_t drops = bench.published_drops;
+    timing.advance(2200);
+    for (int i = 0; i < 4; ++i)
+        bench.cycle();
+    send_and_compare(bench, {}, batch + 7, "stall across the window");
+    check(bench.fragments_compared - compared == 7 && bench.published_drops - drops == 2,
+          "stall across the window: %zu fragments published, %zu of them dropped, expected 7 and 2",
+          bench.fragments_compared - compared, bench.published_drops - drops);
 }
 
 }  // namespace
@@ -1317,10 +1353,10 @@ int main(int argc, char** argv)
             run_batch(bench, rng, traffic, batch);
     }
 
-    std::printf("%zu published fragments compared (%zu of the previous epoch), %zu hits, %zu published drops, "
-                "%zu drops before publication\n",
+    std::printf("%zu published fragments compared (%zu of the previous epoch), %zu hits, %zu published drops "
+                "(%zu behind the window), %zu drops before publication\n",
                 bench.fragments_compared, bench.previous_compared, bench.hits_compared, bench.published_drops,
-                bench.silent_drops);
+                bench.stale_expected, bench.silent_drops);
     std::printf("published drop causes:");
     for (unsigned c = 1; c < 16; ++c)
         if (bench.causes_seen[c])
