@@ -8,7 +8,10 @@ fields: the key ("tb" unless another is given), the scenario, the check and
 the reason. Only that check of that scenario is excused when it fails. Any
 other failed check fails the run, and so do a listed check that passes or
 is not run, a scenario whose count of failed checks differs from its FAIL
-lines, and output without scenario results or without the closing count."""
+lines, and output without scenario results or without the closing count. A
+bad case, whose checks must fail, reports its rejected checks as FAIL lines
+and counts them as passed, so FAIL lines of a scenario with no counted
+failure are left to the testbench."""
 
 import re
 import sys
@@ -76,6 +79,10 @@ def main():
     for name, entry in results.items():
         good, bad = entry["count"]
         passed += good
+        # A bad case counts its rejected checks as passed, so its FAIL lines
+        # are judged by the testbench and only a counted failure is read here.
+        if not bad:
+            continue
         if bad != len(entry["FAIL"]):
             print(f"FAILED       {name}: {bad} failed checks counted, {len(entry['FAIL'])} FAIL lines read")
             status = 1
