@@ -410,6 +410,7 @@ module packer_dispatch (
     logic [12:0] rest;
     logic        fits;
     logic        load_usable;
+    logic [12:0] load_free;
     logic        load_empty;
     logic [14:0] room_sum;
     logic        scan_usable;
@@ -422,7 +423,8 @@ module packer_dispatch (
     assign fits        = rest >= 13'(opening);
     assign load_bank   = scan_bank + 2'd1;
     assign load_usable = host_usable[load_bank];
-    assign load_empty  = !load_usable || bank_free[load_bank][12];
+    assign load_free   = bank_free[load_bank];
+    assign load_empty  = !load_usable || load_free[12];
 
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
@@ -439,7 +441,7 @@ module packer_dispatch (
             room_sum <= room_sum + 15'(capacity);
         end else begin
             scan_bank <= load_bank;
-            rest      <= load_usable ? bank_free[load_bank] : 13'd0;
+            rest      <= load_usable ? load_free : 13'd0;
             if (load_bank == 2'd0) begin
                 room_sum    <= '0;
                 scan_usable <= load_usable;
