@@ -131,8 +131,11 @@ holds. A dropped fragment never closes an event.
 When several causes hold, the first in this order is reported: header CRC,
 source, epoch, window, code error, cut off, payload CRC, tree length, too
 many hits. A code error or a cut voids the CRC check, so a lost byte reports
-as a code error. The first four are decided before the header is published,
-so such a fragment is never seen by the aligner and never closes an event. A
+as a code error. The first three, and a window drop whose extension falls
+before the start of its epoch, are decided before the header is published,
+so such a fragment is never seen by the aligner and never closes an event.
+Any other window drop is published and ends dropped without its payload, so
+it closes the earlier events of its link and flags its own event. A
 SOF or a FIFO reset among H0 to H3 cuts the fragment before publication. A
 fragment that fails a later check is published and then reported as dropped,
 so that its event carries the dropped-fragment flag with the link. A control
@@ -463,7 +466,9 @@ is accepted only when this value is at least ``T - L - W``, with ``W`` the
 programmed completion window (default 4,096, at most 60,000). The programmed
 maximum latency must be at least ``M``, and together with ``W`` at most
 65,536, because the distance is taken on 16 bits. A fragment outside the
-window is dropped with cause 4 and never closes an event.
+window is dropped with cause 4. Its header is published (Section 2.3), so it
+closes the earlier events of its link and its own event, if still open,
+flags the link as dropped.
 
 8.3 Epochs
 ----------
@@ -516,7 +521,7 @@ dropped and counted.
 ---------------
 
 When the timing clock stops, the supervisor switches ``clk_core`` to the local
-PLL and holds the link domain in reset (Section 11). In the same cycle the
+PLL and holds the link domain in reset (Section 12.2). In the same cycle the
 aligner marks every event up to the current crossing count as closed, and each
 of those that is still open is closed incomplete with every link flagged that
 had not closed it. Their records then leave at the normal rate. While the
@@ -525,7 +530,14 @@ four cycles before the loss reached ``clk_core``, so these events still take
 the fragments that were published before the link domain was reset. After the
 timing clock returns and ``PLL_T`` has held lock for the programmed time,
 ``clk_core`` switches back, the links realign, and data is accepted again
-from the next event-ID reset command on every link that has realigned.
+from the next event-ID reset command on every link that has realigned. A
+link that realigns after that event-ID reset loses the fragments its front
+end sent before its first comma, so it is flagged missing in every earlier
+event for which it delivers no fragment, until its first fragment is built
+into an event. An event whose fragments all came over such links has no
+record. For every link to take part from the first event of the new epoch,
+the event-ID reset must come after the end of the link reset by more than
+the longest busy period of a front end.
 
 9 Store, Packer and Host Choice
 ===============================
@@ -734,7 +746,8 @@ Each domain has its own reset, asserted asynchronously and released
 synchronously. Every reset follows power-up (1,024 oscillator cycles) and the
 lock of the PLL that clocks its domain, and each can be requested alone
 through the register bus. The table below gives what each reset clears and
-what it keeps.
+what it keeps. Because a clk_ctrl reset returns every register to its reset
+value, the control host writes its configuration again after one.
 
 .. table:: Domain resets
 
@@ -754,8 +767,9 @@ what it keeps.
                                                                  the learned host addresses, and the MEPs
                                                                  taken but not reported sent, which are sent
                                                                  again
-   rst_ctrl_n    register bus, every register, MDIO, I2C,        the clock supervisor and the clock switch
-                 flash                                           sequencer, which only power-up resets
+   rst_ctrl_n    register bus, every register, MDIO, I2C,        the clock supervisor, the clock switch
+                 flash                                           sequencer and ``phy_reset_n``, which follow
+                                                                 only the power-up reset (and PHY_CONTROL)
    rst_rxN_n     receive front end of port N                     everything else; released only once the PHY
                                                                  clock runs
    ============  ==============================================  ==============================================
@@ -909,8 +923,8 @@ are in ``clk_core`` unless stated.
 The decoder reports each fragment in order as a header, up to two hits per
 cycle in tree order, and an end. A data output is defined only while its
 valid is asserted. A fragment that is dropped before its header
-is published produces nothing. One that is dropped later ends with
-``end_dropped``.
+is published produces nothing. One that is dropped later, a window drop
+included, ends with ``end_dropped``.
 
 .. table:: Decoder output, one per link
 

@@ -509,6 +509,12 @@ void Bench::domain_reset(const std::string& domain)
     }
     register_request(reg::kWrite, target.address, target.value, reg::done, 0, false, what + ", write after");
     register_request(reg::kRead, target.address, 0, reg::done, target.value, true, what + ", read back");
+
+    if (target.bit == reg::kCtrl && scenario_) {
+        const std::string problem = configure(*scenario_);
+        if (!problem.empty())
+            registers_.error(what + ", settings written again: " + problem);
+    }
 }
 
 // =============================================================================
@@ -663,6 +669,26 @@ std::string Bench::store_step(const Action& a)
     return "";
 }
 
+// Settings of the case, written at its start and again after a clk_ctrl
+// reset, which returns every register to its reset value (specification,
+// Section 12.2)
+std::string Bench::configure(const Scenario& s)
+{
+    int status = 0;
+    uint32_t value = 0;
+    if (!transact(reg::kWrite, reg::kMepSize, s.mep_small ? 1 : 0, status, value) || status != reg::done)
+        return "MEP size register " + hex(reg::kMepSize) + " gave status " + std::to_string(status);
+
+    if (s.lock_hold > 0 &&
+        (!transact(reg::kWrite, reg::kLockHold, s.lock_hold, status, value) || status != reg::done))
+        return "lock hold register " + hex(reg::kLockHold) + " gave status " + std::to_string(status);
+
+    // MEPs close by age within the drain time
+    if (!transact(reg::kWrite, reg::kAgeLimit, s.age_limit_us, status, value) || status != reg::done)
+        return "age limit register " + hex(reg::kAgeLimit) + " gave status " + std::to_string(status);
+    return "";
+}
+
 void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
 {
     Check setup("scenario set-up");
@@ -676,16 +702,10 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         setup.error("hub number register " + hex(reg::kHubNumber) + " gave status " +
                     std::to_string(status));
 
-    if (!transact(reg::kWrite, reg::kMepSize, s.mep_small ? 1 : 0, status, value) || status != reg::done)
-        setup.error("MEP size register " + hex(reg::kMepSize) + " gave status " + std::to_string(status));
-
-    if (s.lock_hold > 0 &&
-        (!transact(reg::kWrite, reg::kLockHold, s.lock_hold, status, value) || status != reg::done))
-        setup.error("lock hold register " + hex(reg::kLockHold) + " gave status " + std::to_string(status));
-
-    // MEPs close by age within the drain time
-    if (!transact(reg::kWrite, reg::kAgeLimit, s.age_limit_us, status, value) || status != reg::done)
-        setup.error("age limit register " + hex(reg::kAgeLimit) + " gave status " + std::to_string(status));
+    scenario_ = &s;
+    const std::string problem = configure(s);
+    if (!problem.empty())
+        setup.error(problem);
 
     checker_ = std::make_unique<Checker>(s.mep_small ? kMepSmallBytes : kMepDefaultBytes, hub_number_);
     Checker& checker = *checker_;

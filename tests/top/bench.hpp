@@ -70,6 +70,8 @@ private:
     void register_request(uint16_t type, uint32_t address, uint32_t data, int expect_status, uint32_t expect_data,
                           bool check_data, const std::string& what);
     void domain_reset(const std::string& domain);
+    std::string configure(const Scenario& scenario);
+    const Scenario* scenario_ = nullptr;
     void watch_taps();
 
     // =========================================================================
