@@ -9,16 +9,19 @@ RESET_OUT     := $(BUILD)/reset_check
 RESET_RTL     ?= $(sort $(shell find rtl -name '*.sv'))
 RESET_TABLE   ?= tests/reset_loads.tsv
 RESET_MODULES := sync_handshake async_fifo reg_cross_src reg_cross_dst sync_count sync_flag \
-                 reset_sync ram_sdp
+                 reset_sync ram_sdp \
+                 eth_port eth_tx_frame eth_tx_read eth_rx_parse eth_rx_front eth_counters \
+                 eth_buffer_ram eth_crc32 packer_credit packer_dispatch hub_core
 
 .PHONY: reset-check
 
 test: reset-check
 
-# The crossings keep their state across domain resets, so every module of
-# RESET_MODULES is judged. Registers of other modules loaded under a reset
-# are only counted, because most are data qualified by a flag that the
-# reset clears.
+# The crossings, the MACs and the packer's credit and dispatch units keep
+# state across domain resets, so every module of RESET_MODULES is judged.
+# Registers of other modules loaded under a reset are only counted, because
+# most are data qualified by a flag that the reset clears and have not been
+# reviewed one by one.
 reset-check:
 	@mkdir -p $(RESET_OUT)
 	TMPDIR=/tmp yosys -q -l $(RESET_OUT)/yosys.log \

@@ -8,9 +8,11 @@ flattening. A register that no reset clears, but whose data or enable cone
 holds an asynchronously asserted reset net combinationally, can take a word
 in the clock edge where the reset falls while its neighbours do not. Every
 such register bit in an instance of the checked modules fails, unless a line
-of the table matches it or it is the only bit of its instance left under
-that reset (a flip-flop that samples the reset). Registers of other modules
-are counted per module and listed with --list-outside.
+of the table matches it or it samples the reset: it is the only bit of its
+instance left under that reset, it has no enable and its data cone does not
+hold its own output, so it is loaded afresh in every cycle and cannot keep a
+split. Registers of other modules are counted per module and listed
+with --list-outside.
 
 Reset nets are the pins of the asynchronous-reset flip-flops and every net
 named like rst_n, arst_n, rst_core_n or wr_rst_n. A register counts as reset
@@ -240,6 +242,20 @@ def main():
             cone[bit] = mask
         return cone[start]
 
+    def holds(start, target):
+        """Whether the combinational cone of start holds the net target."""
+        seen = set()
+        stack = [start]
+        while stack:
+            bit = stack.pop()
+            if bit == target:
+                return True
+            if bit in seen:
+                continue
+            seen.add(bit)
+            stack.extend(fan_in(bit))
+        return False
+
     def settle(bits):
         mask = 0
         for bit in bits:
@@ -253,6 +269,7 @@ def main():
 
     registers = in_scope = 0
     loaded = []
+    fresh = {}
     for name, cell in cells.items():
         kind = cell["type"]
         connections = cell["connections"]
@@ -267,6 +284,8 @@ def main():
                 mask = (shared | settle([connections["D"][index]])) & ~reset_mask
                 if mask:
                     loaded.append((register, mask))
+                    if "EN" not in connections:
+                        fresh[register] = (connections["D"][index], bit)
         elif kind in MEMORY_WRITE:
             mask = settle(b for port in MEMORY_WRITE[kind] for b in connections.get(port, []))
             if mask:
@@ -300,7 +319,8 @@ def main():
             outside.setdefault(kind, []).extend((register, reset) for register in registers_loaded)
             continue
 
-        # Table entries first, then a single bit left is a sampler
+        # Table entries first, then a single bit left that is loaded in every
+        # cycle is a sampler
         open_registers = []
         for register in registers_loaded:
             match = next((number for number, (_, pattern, reset_pattern, _) in enumerate(waivers)
@@ -318,7 +338,9 @@ def main():
             label = "waived  " if entry_kind == "waived" else "listed miss"
             print(f"{label} {register}  ({kind}) under {reset}: {reason}")
 
-        if len(open_registers) == 1 and not open_registers[0].endswith("(memory)"):
+        candidate = open_registers[0] if len(open_registers) == 1 else None
+        if candidate in fresh and not (isinstance(fresh[candidate][0], int)
+                                       and holds(fresh[candidate][0], fresh[candidate][1])):
             sampled += 1
             print(f"sampler  {open_registers[0]}  samples {reset}")
             continue
