@@ -174,12 +174,19 @@ def main():
             if isinstance(bit, int):
                 names.setdefault(bit, []).append((name, index, len(net["bits"])))
 
-    def bit_name(bit, prefer_deep=True):
+    def bit_name(bit, prefer_deep=True, source=None):
         """The deepest name of a register bit that is not an input port is
-        the one its own module gives it. Reset nets take their top name."""
+        the one its own module gives it. Reset nets take their top name.
+        A register's output can also run into a deeper module under a name
+        of that module's own, so names in instances of the module that the
+        register's source file is named after come first."""
         candidates = [entry for entry in names.get(bit, []) if entry[0] not in inputs]
         if not candidates:
             candidates = names.get(bit)
+        if source and candidates:
+            owner = re.sub(r"\.sv$", "", source.split(":")[0].split("/")[-1])
+            own = [entry for entry in candidates if module_of(entry[0], instances)[1] == owner]
+            candidates = own or candidates
         if not candidates:
             return f"bit {bit}"
         depth = (lambda entry: (entry[0].count("."), -len(entry[0]))) if prefer_deep else \
@@ -278,7 +285,7 @@ def main():
             shared = settle(connections["EN"]) if "EN" in connections else 0
             for index, bit in enumerate(connections["Q"]):
                 registers += 1
-                register = bit_name(bit)
+                register = bit_name(bit, source=cell.get("attributes", {}).get("src"))
                 if module_of(register, instances)[1] in options.check:
                     in_scope += 1
                 mask = (shared | settle([connections["D"][index]])) & ~reset_mask

@@ -266,7 +266,6 @@ module eth_port #(
             // the packer ignores. src_ready is not used on this side, to keep
             // the crossing's state logic to itself.
             if (accept_credit) begin
-                host_known    <= 1'b1;
                 grant_pending <= 1'b1;
                 grant_again   <= grant_pending;
             end else if (grant_done) begin
@@ -284,7 +283,11 @@ module eth_port #(
             arp_peer_mac <= arp_mac;
             arp_peer_ip  <= arp_ip;
         end
+        // host_known is loaded with the address it qualifies and without
+        // regard to rst_eth_n, so that a reset cannot keep the one and drop
+        // the other.
         if (accept_credit) begin
+            host_known <= 1'b1;
             host_mac   <= source_mac;
             host_ip    <= source_ip;
             host_port  <= source_port;
@@ -308,9 +311,20 @@ module eth_port #(
     // The crossing is not told of a clk_core reset, which keeps its source
     // logic short at clk_eth. A grant that arrives while clk_core is in reset
     // is dropped here, which is what a refused grant comes to.
+    //
+    // rst_core_n is asserted asynchronously, so the clk_core logic of the
+    // port sees it only through core_live. Read straight, it could reach
+    // some of the packer's credit registers and not others, or some of the
+    // report counts below, in the edge where it falls.
     logic grant_offer;
+    logic core_live;
 
-    assign grant_valid = grant_offer && rst_core_n;
+    initial core_live = 1'b1;
+
+    always_ff @(posedge clk_core)
+        core_live <= rst_core_n;
+
+    assign grant_valid = grant_offer && core_live;
 
     sync_handshake #(.WIDTH(48)) grant_crossing (
         .src_clk   (clk_eth),
@@ -453,7 +467,7 @@ module eth_port #(
     assign report = sent_seen != sent_count_core;
 
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n)
+        if (!core_live)
             reset_seen <= 1'b1;
         else if (reset_seen)
             counting <= 1'b1;
@@ -466,13 +480,13 @@ module eth_port #(
             if (report)
                 sent_seen <= sent_seen + 4'd1;
             owed <= owed + 3'(released) - 3'(report);
-            if (!rst_core_n)
+            if (!core_live)
                 ignore <= owed - 3'(report);
             else if (report && ignore != '0)
                 ignore <= ignore - 3'd1;
         end
 
-        sent_valid <= rst_core_n && counting && report && ignore == '0;
+        sent_valid <= core_live && counting && report && ignore == '0;
     end
 
     // =========================================================================

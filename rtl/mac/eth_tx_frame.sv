@@ -113,18 +113,26 @@ module eth_tx_frame #(
     // Without a link, ARP replies and register responses are dropped, while
     // committed MEPs wait in the buffer. No frame starts before the first
     // reset has been seen, because the state before it is undefined, and
-    // none starts during a reset.
+    // none starts during a reset. rst_eth_n is asserted asynchronously, so
+    // the framer sees it only through live. Read straight, it could start a
+    // frame in some registers and not in others, or take a commit without
+    // its frame, in the edge where it falls.
     //
     // A commit that ends where the read pointer already stands belongs to a
     // MEP that was sent, delivered again after the crossing reported it lost
     // to a clk_eth reset. It is taken without a frame, so that the MEP is
     // neither sent twice nor reported twice.
+    logic live;
     logic armed;
 
-    initial armed = 1'b0;
+    initial begin
+        live  = 1'b1;
+        armed = 1'b0;
+    end
 
     always_ff @(posedge clk_eth) begin
-        if (!rst_eth_n)
+        live <= rst_eth_n;
+        if (!live)
             armed <= 1'b1;
     end
 
@@ -142,14 +150,14 @@ module eth_tx_frame #(
     assign commit_new   = commit_valid && commit_end != read_ptr;
     assign commit_stale = commit_valid && commit_end == read_ptr && state == IDLE && !starting;
 
-    assign start_arp      = choose_arp && rst_eth_n;
-    assign start_response = choose_response && rst_eth_n;
-    assign start_mep      = choose_mep && rst_eth_n;
+    assign start_arp      = choose_arp && live;
+    assign start_response = choose_response && live;
+    assign start_mep      = choose_mep && live;
 
     // starting is the same choice in a register of its own, which keeps the
     // wide fanout of the three others away from the state logic.
     always_ff @(posedge clk_eth) begin
-        if (!rst_eth_n) begin
+        if (!live) begin
             choose_arp      <= 1'b0;
             choose_response <= 1'b0;
             choose_mep      <= 1'b0;
@@ -237,7 +245,7 @@ module eth_tx_frame #(
     // A reset lets the frame in progress finish, so that no frame is cut off
     // and every MEP taken is sent whole and reported.
     always_ff @(posedge clk_eth) begin
-        if (!rst_eth_n && (state == IDLE || state == GAP_WAIT)) begin
+        if (!live && (state == IDLE || state == GAP_WAIT)) begin
             state <= IDLE;
         end else begin
             case (state)
@@ -608,7 +616,7 @@ module eth_tx_frame #(
     // =========================================================================
 
     always_ff @(posedge clk_eth) begin
-        if (!rst_eth_n)
+        if (!live)
             count_frames_out <= '0;
         else if (frame_end && count_frames_out != 16'hFFFF)
             count_frames_out <= count_frames_out + 16'd1;

@@ -94,20 +94,25 @@ module eth_tx_read (
     logic        commit_pending;
     logic        commit_wait;
 
-    // Nothing is taken before the first reset has been seen, because the
-    // state before it is undefined.
+    // rst_core_n is asserted asynchronously, so it is sampled in live before
+    // it decides anything. Read straight, it could reach some of the pointers
+    // and not others in the edge where it falls. Nothing is taken before the
+    // first reset has been seen, because the state before it is undefined.
+    logic live;
     logic armed;
 
     initial begin
         base           = '0;
         commit_pending = 1'b0;
         commit_wait    = 1'b0;
+        live           = 1'b1;
         armed          = 1'b0;
         state          = IDLE;
     end
 
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n)
+        live <= rst_core_n;
+        if (!live)
             armed <= 1'b1;
     end
 
@@ -117,7 +122,7 @@ module eth_tx_read (
 
     assign space     = issue_ptr - buffer_free < 11'd1024;
     assign mep_ready = state == IDLE && link_up && !commit_pending && !commit_wait
-                       && rst_core_n && armed;
+                       && live && armed;
     assign take      = mep_valid && mep_ready;
     assign issue     = state == READ && issue_ptr != end_ptr && space;
 
@@ -137,7 +142,7 @@ module eth_tx_read (
     end
 
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n) begin
+        if (!live) begin
             read_enable <= 1'b0;
             returning   <= '0;
             word_valid  <= 1'b0;
@@ -182,7 +187,7 @@ module eth_tx_read (
     assign held_fixed  = held | (64'(held_error) << STORE_BIT);
 
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n) begin
+        if (!live) begin
             state     <= IDLE;
             remaining <= '0;
             unknown   <= 1'b0;
@@ -322,7 +327,7 @@ module eth_tx_read (
     end
 
     always_ff @(posedge clk_core) begin
-        if (!rst_core_n)
+        if (!live)
             buffer_write <= 1'b0;
         else
             buffer_write <= next_write;
@@ -336,7 +341,7 @@ module eth_tx_read (
 
     // A commit refused by a clk_eth side in reset is offered again.
     assign commit_valid = commit_pending;
-    assign released     = state == HEAD0 && rst_core_n;
+    assign released     = state == HEAD0 && live;
 
     always_ff @(posedge clk_core) begin
         if (released) begin

@@ -423,18 +423,21 @@ module hub_core (
         assign mep_valid[host]        = packer_mep_valid[host] && !full;
         assign packer_mep_ready[host] = mep_ready[host] && !full;
 
+        // The lengths are qualified by the pointers, so they are written
+        // without regard to rst_core_n.
         always_ff @(posedge clk_core) begin
             if (!rst_core_n) begin
                 write_pointer <= '0;
                 read_pointer  <= '0;
             end else begin
-                if (mep_valid[host] && mep_ready[host]) begin
-                    offered[write_pointer[1:0]] <= mep_words[host];
-                    write_pointer               <= write_pointer + 3'd1;
-                end
+                if (mep_valid[host] && mep_ready[host])
+                    write_pointer <= write_pointer + 3'd1;
                 if (sent_valid[host] && write_pointer != read_pointer)
                     read_pointer <= read_pointer + 3'd1;
             end
+
+            if (mep_valid[host] && mep_ready[host])
+                offered[write_pointer[1:0]] <= mep_words[host];
         end
 
         assign sent_words[host] = offered[read_pointer[1:0]];
