@@ -840,7 +840,9 @@ bound is read from the routed delays of the full placement. The held-word
 handshakes and the Gray-pointer FIFOs sample each domain reset in one
 flip-flop of that domain before it decides a transfer, so a crossing sees a
 reset one cycle after its domain does. Their handshake and pointer registers
-have no reset and are cleared only by configuration.
+have no reset and are cleared only by configuration. The transmit framer and
+MEP reader of each port, and the port's ``clk_core`` grant and sent-report
+logic, sample their domain reset in the same way.
 
 .. table:: Clock crossings
 
