@@ -17,6 +17,10 @@ help:
 	@echo "model         Murphi models of the credit, dispatcher and replay protocols"
 	@echo "model-test    reference model self-checks"
 	@echo "model-budgets reference model budget figures"
+	@echo "powerup       Icarus power-up of hub_top from its pins, clock model checks"
+	@echo "reset-check   registers without reset loaded under an asynchronous reset"
+	@echo "doc-check     every document parses without a docutils warning"
 	@echo "pnr           full place and route on the committed seed (outside CI)"
+	@echo "pnr-seeds     the committed seed and three others, release rule verdict"
 
 include $(sort $(wildcard mk/*.mk))
