@@ -6,6 +6,7 @@ module async_fifo #(
     parameter int  WIDTH      = 9,
     parameter int  DEPTH      = 2048,
     parameter bit  LUT_RAM    = 1'b0,
+    parameter bit  OUTPUT_REG = 1'b0,
     localparam int ADDR_WIDTH = $clog2(DEPTH)
 ) (
     input  logic                wr_clk,
@@ -166,7 +167,8 @@ module async_fifo #(
     // Storage
     // -------------------------------------------------------------------------
 
-    logic fetch;
+    logic             fetch;
+    logic [WIDTH-1:0] ram_data;
 
     ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .LUT_RAM(LUT_RAM)) storage (
         .wr_clk  (wr_clk),
@@ -176,7 +178,7 @@ module async_fifo #(
         .rd_clk  (rd_clk),
         .rd_en   (fetch),
         .rd_addr (rd_binary[ADDR_WIDTH-1:0]),
-        .rd_data (rd_data)
+        .rd_data (ram_data)
     );
 
     // -------------------------------------------------------------------------
@@ -212,7 +214,6 @@ module async_fifo #(
         rd_live <= rd_rst_n;
 
     assign stop          = !rd_live || rd_flush;
-    assign fetch         = rd_state == RD_RUN && !stop && !empty && (!rd_valid || rd_ready);
     assign rd_flush_done = rd_state == RD_DONE;
 
     // The hold handshake is never cut short, not even by rd_rst_n, because a
@@ -264,13 +265,46 @@ module async_fifo #(
         endcase
     end
 
+    // ram_valid marks a word in the RAM read latch, which is the FIFO head
+    // unless OUTPUT_REG is set. OUTPUT_REG adds a flip-flop head loaded from
+    // the latch, so the block RAM's clock-to-output delay stays off the
+    // reader's logic. It costs one cycle of latency, and the two stages still
+    // pass a word every cycle.
+    logic ram_valid;
+    logic advance;
+
     always_ff @(posedge rd_clk) begin
         if (stop || rd_state != RD_RUN)
-            rd_valid <= 1'b0;
+            ram_valid <= 1'b0;
         else if (fetch)
-            rd_valid <= 1'b1;
-        else if (rd_ready)
-            rd_valid <= 1'b0;
+            ram_valid <= 1'b1;
+        else if (advance)
+            ram_valid <= 1'b0;
+    end
+
+    if (OUTPUT_REG) begin : head_reg
+        logic head_valid;
+
+        assign advance  = ram_valid && (!head_valid || rd_ready);
+        assign fetch    = rd_state == RD_RUN && !stop && !empty && (!ram_valid || advance);
+        assign rd_valid = head_valid;
+
+        always_ff @(posedge rd_clk) begin
+            if (stop || rd_state != RD_RUN)
+                head_valid <= 1'b0;
+            else if (advance)
+                head_valid <= 1'b1;
+            else if (rd_ready)
+                head_valid <= 1'b0;
+
+            if (advance)
+                rd_data <= ram_data;
+        end
+    end else begin : head_ram
+        assign advance  = ram_valid && rd_ready;
+        assign fetch    = rd_state == RD_RUN && !stop && !empty && (!ram_valid || rd_ready);
+        assign rd_valid = ram_valid;
+        assign rd_data  = ram_data;
     end
 
     // empty is registered from a write pointer a cycle old, which can only
@@ -298,7 +332,8 @@ module async_fifo #(
         if (!rd_rst_n || rd_state != RD_RUN)
             rd_level <= '0;
         else
-            rd_level <= rd_side_wr_binary - rd_binary + PTR_WIDTH'(rd_valid);
+            rd_level <= rd_side_wr_binary - rd_binary + PTR_WIDTH'(ram_valid)
+                        + PTR_WIDTH'(OUTPUT_REG && rd_valid);
     end
 
 `ifdef SIMULATION

@@ -201,8 +201,9 @@ module link_rx #(
     // -------------------------------------------------------------------------
 
     async_fifo #(
-        .WIDTH (9),
-        .DEPTH (2048)
+        .WIDTH      (9),
+        .DEPTH      (2048),
+        .OUTPUT_REG (1'b1)
     ) fifo (
         .wr_clk        (clk_link),
         .wr_rst_n      (rst_link_n),
