@@ -168,3 +168,110 @@ The fixes planned follow the causes: the link FIFO read data taken from the
 block RAM's output register or a flip-flop stage in front of the decoder, a
 copy of ``rst_link_n`` registered next to each plane, and fewer LUTs, so that
 the MAC ports are placed compactly. Seeds 2 to 4 were not run.
+
+6 Fixes of the Run 6 Paths
+==========================
+
+The fixes below were checked out of context with
+``scripts/ooc_timing.sh link_quad 213 OUTDIR rtl/link/*.sv rtl/common/*.sv``
+on nextpnr seeds 1 and 2 side by side, at the default speed grade of the
+script. The script holds both clocks to 213 MHz, so its exit status is 2
+whenever clk_core is under 213 MHz, and clk_core is judged against its own
+target of 107 MHz here. No whole-design placement has been run on them.
+
+6.1 Link FIFO Read Data
+-----------------------
+
+The link FIFO now registers its read data in a flip-flop head stage, loaded
+from the block RAM read latch (``async_fifo`` with ``OUTPUT_REG`` set, used
+by the link receiver only). The head keeps the valid and ready port of the
+link-to-decoder interface, its show-ahead and empty behaviour and one word
+per cycle, and adds one ``clk_core`` cycle of latency. The decoder is not
+changed, so its rate is unchanged. The DP16KD output register was not used,
+because yosys 0.69 does not infer it and the DP16KD declaration seen by
+``read_slang`` cannot be instantiated with it. The figures are listed in the
+following table.
+
+.. table:: link_quad out of context, link FIFO head stage
+
+   =================  ====  =====  ==========  ==========  ==========
+   Version            Seed  LUTs   Flip-flops  clk_link    clk_core
+   =================  ====  =====  ==========  ==========  ==========
+   before (cef3b25)   1     1,581  1,794       229.31 MHz  174.61 MHz
+   before (cef3b25)   2     1,581  1,794       228.21 MHz  166.42 MHz
+   head stage         1     1,589  1,834       192.79 MHz  144.34 MHz
+   head stage         2     1,589  1,834       197.71 MHz  139.26 MHz
+   =================  ====  =====  ==========  ==========  ==========
+
+The worst clk_core path is now the block RAM output into the head stage::
+
+   Info:   clk-to-q  5.83  5.83 Source links[1].receiver.fifo.storage.block.memory.0.0.DOB1
+   Info:    routing  1.10  6.93 Net links[1].receiver.fifo.ram_data[1] (60,46) -> (63,48)
+
+At speed grade 8 the same output leaves the RAM 4.26 ns after the clock
+(run 6), so the decoder's first stage now starts from a flip-flop. The
+clk_link figures of the head stage runs fell below 213 MHz on both seeds
+without a change to any clk_link logic. Their worst paths run through three
+LUTs of the FIFO write rule and of the fault window (1.23 ns logic, 3.8 to
+4.0 ns routing), so the group's clk_link margin depends on placement. The
+path from the FIFO into the decoder is not seen out of context, because the
+decoder lies outside ``link_quad``.
+
+6.2 Link Reset
+--------------
+
+``reset_sync`` now holds its stages active high and carries a keep
+attribute on its flip-flops. A load that tests ``!rst_n`` then takes the
+last stage on its reset pin without an inverter LUT, and yosys can no longer
+merge a synchronizer output with a like flip-flop, as it did with
+``rst_link_n`` and the register slave's crossing in run 6. The output of
+every synchronizer is unchanged, and its power-up value is the reset state
+as before. ``make lint`` is clean and ``make reset-check`` gives the same
+result as before (6,920 passed, 0 failed, 8 in listed misses).
+
+A copy of ``rst_link_n`` per plane, a kept ``reset_sync`` in ``link_quad``
+feeding every link reset of the plane, was written and placed out of
+context on top of Section 6.1. It is not committed, because the plane
+receiver unit test fails with it. Its figures are listed below.
+
+.. table:: link_quad out of context, plane copy of the link reset
+
+   ==========================  ====  =====  ==========  ==========  ==========
+   Version                     Seed  LUTs   Flip-flops  clk_link    clk_core
+   ==========================  ====  =====  ==========  ==========  ==========
+   head stage and plane copy   1     1,592  1,836       231.11 MHz  140.39 MHz
+   head stage and plane copy   2     1,592  1,836       218.91 MHz  135.57 MHz
+   ==========================  ====  =====  ==========  ==========  ==========
+
+With the copy, the plane releases two ``clk_link`` cycles after
+``rst_link_n``. The ``link_quad`` unit test then fails five checks (32,124
+passed), all on link 1, which is lost once after its training and scanned
+a second time::
+
+   FAIL: training: link 1 had 2 turns
+   FAIL: traffic: link 1 lost link_trained 1 times
+
+The test passes with the copy left unconnected (30,779 passed), and with
+the copy on every load of the plane except the shared 8b/10b decoder
+(30,771 passed). The loss therefore follows the phase of the decoder's
+slot rotation against the incoming characters, which the later release
+moves. Whether the receiver loses a link at some phases of the slot
+rotation, or link 1 of the test lies close to the loss limit, was not
+established. The copy must not be used until that is known.
+
+6.3 Port 2 Transmit Framer
+--------------------------
+
+The clk_eth path of run 6 (``last_word`` of the port 2 framer to its state
+enable) was not changed, because the framer is being changed for a reset
+fault.
+
+6.4 Not Run
+-----------
+
+The unit testbenches were run on the committed changes with
+``scripts/run_units.py --jobs 2``: 13,745,892 checks passed, 9 of 11
+testbenches clean and 21 failed checks in the two listed misses. No
+whole-design synthesis, pack or placement, no ``make powerup`` and no
+top-level testbench run was made on these changes, and the Section 6.2
+plane copy was not run in the top-level testbench.
