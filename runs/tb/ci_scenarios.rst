@@ -160,3 +160,44 @@ kept its host address across a clk_eth reset, with ``--zero-init``.
 On the RTL of commit 3150583, which keeps the host address across a
 clk_eth reset after the first, host_eth_reset already passes, and on the
 merged RTL of commit 081cb62 all three pass.
+
+7 New Cases on the RTL Before the Mends
+=======================================
+
+The cases added for the credit, throttle, starvation, long-record, status
+and clk_ctrl-reset faults were run with the testbench of commit 411095d on
+the RTL of commit 3150583, the tree before those mends, with
+``--zero-init``. Every one fails, as listed below. On the RTL of commit
+411095d each of them passes (the whole CI set of that commit is given in
+Section 8).
+
+.. table:: New cases, RTL of commit 3150583
+
+   ==================  ===================================================
+   Scenario            Failed checks and what they showed
+   ==================  ===================================================
+   host_core_reset     2,874 of 10,120 events missing after the clk_core
+                       reset, ports silent to the end
+   host_starve_zero    1,943 events missing, no header-only MEP to the
+                       restarted host, credit rules
+   host_starve_write   credit rules (no header-only MEP within the new
+                       starvation time)
+   store_one_bank      ``throttle_p`` level, register access (throttle
+                       and bank-free reads)
+   store_status        register access (six counters and the idle bit)
+   store_discard       55 of 56 events missing behind the stopped host,
+                       register access
+   store_max_8000      records bit-exact, MEP headers, register access
+   store_max_1472      records bit-exact, MEP headers, register access
+   reset_ctrl          638 events missing, MEP headers, Ethernet (frames
+                       cut by the PHY reset)
+   ==================  ===================================================
+
+8 CI Set on Commit a7bf67f
+==========================
+
+The 31 CI scenarios of commit a7bf67f were run with ``--zero-init --jobs
+12`` after 14,294 us of simulated training (93.7 s). Every scenario passed,
+177 checks in all, and ``tests/known_misses.tsv`` lists no miss. The two
+bad cases rejected their planted faults. The longest scenario was gaps
+(5,739 us simulated).
