@@ -59,12 +59,14 @@ tb-ci: tb-top-present tb-build
 synth: $(SYN_OUT)/$(RTL_TOP).json
 
 # The stamp changes only when the content of an input changes, so a cached
-# build folder is reused by a fresh checkout whose files are all newer.
+# build folder is reused by a fresh checkout whose files are all newer. Each
+# make writes its own temporary file, because the seeds of pnr-seeds check the
+# stamp side by side.
 .PHONY: FORCE
 $(SYN_OUT)/inputs.sha: FORCE
 	@mkdir -p $(SYN_OUT)
-	@sha256sum $(RTL_SV) mk/ci.mk | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$@.$$$$; sha256sum $(RTL_SV) mk/ci.mk | sha256sum > $$new; \
+	  cmp -s $$new $@ && rm -f $$new || mv $$new $@
 
 $(SYN_OUT)/$(RTL_TOP).json: $(SYN_OUT)/inputs.sha
 	TMPDIR=/tmp yosys -q -l $(SYN_OUT)/yosys.log \
