@@ -20,14 +20,16 @@ The test command, which `.ci/run` calls on a clean clone, is:
     make test
 
 It checks the pin plan, runs the reference model's self-checks, lints the
-RTL, runs the unit testbenches and the top-level testbench, plants the bugs of
-`tests/mutations.tsv` and requires each to be caught, synthesizes the whole
-design for the LFE5U-85F and packs it with nextpnr, and checks the packed
-utilization against the device. A check that fails in a way listed in
-`tests/known_misses.tsv` or `tests/unit/known_misses.tsv` is reported as a
-listed miss with its reason, and any other failure fails the run. The
-Makefile runs up to four jobs at once, so the checks run beside the
-synthesis. Other targets:
+RTL, checks that every document parses, looks for registers without reset
+whose load an asynchronous reset decides, runs the unit testbenches, the
+Icarus power-up test of hub_top from its pins and the top-level testbench,
+plants the bugs of `tests/mutations.tsv` and requires each to be caught,
+synthesizes the whole design for the LFE5U-85F and packs it with nextpnr,
+and checks the packed utilization against the device. A check that fails in
+a way listed in `tests/known_misses.tsv` (by scenario and check) or
+`tests/unit/known_misses.tsv` is reported as a listed miss with its reason,
+and any other failure fails the run. The Makefile runs up to four jobs at
+once, so the checks run beside the synthesis. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -36,26 +38,28 @@ synthesis. Other targets:
 | `make model-budgets` | budget figures of the reference model (about 2 minutes) |
 | `make model` | Murphi models of the credit, dispatcher and replay protocols (about 4.5 minutes, outside CI) |
 | `make unit` | unit testbenches |
+| `make powerup` | Icarus power-up of hub_top from its pins to an answered register open, and checks of the clock models |
+| `make reset-check` | registers without reset loaded under an asynchronously asserted reset |
+| `make doc-check` | every document parses without a docutils warning |
 | `make tb`, `make tb-long`, `make tb-coverage` | top-level testbench: CI scenarios, 1 ms and 10 ms runs, line coverage |
 | `make mutants` | planted-bug checks |
 | `make synth`, `make pack` | yosys synthesis of hub_top and the fit check |
-| `make pnr`, `make pnr-seeds` | full place and route on the committed seed, or on four seeds side by side (outside CI); placement alone takes about 27 minutes |
+| `make pnr`, `make pnr-seeds` | full place and route on the committed seed, or on four seeds side by side with the release rule (outside CI); each fails on a missed clock, a hold violation, a missing clock or a nextpnr error |
 
 Tools: yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, Verilator 5.046,
-Icarus Verilog 13, g++ 12, python3, Debian's rumur for `make model` and
-Debian's librsvg2-bin for the placement picture of `make pnr`. The build
-folder can be a link to a cache folder; synthesis is redone when the content
-of its inputs changes.
+Icarus Verilog 13, g++ 12, python3 with docutils, Debian's rumur for
+`make model` and Debian's librsvg2-bin for the placement picture of
+`make pnr`. The build folder can be a link to a cache folder; synthesis is
+redone when the content of its inputs changes.
 
 ## Status
 
-Each figure names the run that made it. The pin, unit, testbench,
-planted-bug and pack figures below were measured on commit 0489ba8, where
-`make test` passed on a clean clone in 14.3 minutes with the listed misses
-below. The out-of-context and model figures come from the run records under
-`runs/`, made on the unit versions those records describe.
-The whole-design placements are in `runs/pnr/full_place_route.rst`, made
-on commit 0489ba8 and on trees just before it.
+Each figure names the run that made it. The pin, unit, testbench, power-up,
+reset-check, planted-bug and pack figures below were measured on commit
+83fd874, where `make test` passed on a clean clone in 7 minutes 48 seconds
+with the listed misses below. The out-of-context and model figures come
+from the run records under `runs/`, made on the unit versions those records
+describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 
 ### Met
 
@@ -66,138 +70,135 @@ on commit 0489ba8 and on trees just before it.
 | Store peak, 1 ms full load from 80% | 36.2 KB (high mark 96 KB), throttle never raised | same |
 | Decoder rate, RTL | 4.000 bits per cycle on worst-case patterns | `make unit`, link_decoder |
 | Protocol models | credit, dispatcher and replay models pass, each planted bug fails | `make model`, `runs/murphi/protocol_models_run.rst` |
-| Decoder out of context | 113 to 123 MHz on seeds 1 to 3 (target 107), 1,073 LUT slots | `runs/decoder/area.rst`, Section 5 |
-| Plane receiver out of context | 220 to 234 MHz clk_link (213), 165 to 184 MHz clk_core (107), 436 LUT slots per link (450) | `runs/link/area.rst`, Section 4 |
+| Decoder out of context | 120.09 MHz on seed 1 (target 107), 1,017 LUTs | `runs/buffer/unflagged_hits.rst` |
 | Fragment buffer out of context | 133 to 135 MHz (107), 293 LUT slots, two DP16KD, 140 fragments | `runs/buffer/area.rst`, Section 6 |
-| Plane lane out of context | 112 to 119 MHz (107), 7.4 to 7.7 cycles per event on reference traffic (budget 9.3) | `runs/lane/timing_and_rates.rst` |
-| Aligner out of context | 113 to 121 MHz on six seeds (target 107) | `runs/aligner/event_aligner_ooc.rst` |
+| Plane lane out of context | 112.47 and 113.08 MHz on seeds 1 and 2 (107), 2,467 LUTs | `runs/lane/largest_event.rst` |
+| Aligner out of context | 112.16 MHz on seed 1 (107), 3,214 LUTs | `runs/timing/timing_loss_faults.rst` |
+| Packer out of context | 114.40 to 121.05 MHz on seeds 1 to 3 (107), 3,071 LUTs | `ooc_timing.sh event_packer 107` on commit 411095d |
 | Encoder out of context | 119 to 130 MHz on seeds 1 to 3 | `runs/encoder/area.rst` |
+| Control unit and core register slave | 106.10 to 111.72 MHz clk_ctrl (83), 109.21 and 112.30 MHz clk_core (107) | `runs/control/small_faults.rst` |
 | Timing loss to local clock | about 650 ns worst case (1 us allowed) | `runs/timing/timing.rst` |
-| Unit testbenches | 9 testbenches, 13,594,326 checks pass, 21 checks in 2 listed misses | `make unit` |
-| Top-level testbench | 11 of 13 CI scenarios pass bit for bit, and clean passes from random initial values | `make tb-ci` |
+| Unit testbenches | 11 testbenches, 13,745,892 checks pass, 21 checks in 2 listed misses | `make unit` |
+| Top-level testbench | 31 of 31 CI scenarios pass (177 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
+| Power-up from the pins | register open answered 51.6 us after power-up in Icarus, 2,175 clock model checks pass | `make powerup`, `runs/timing/simulation_models.rst` |
+| Registers loaded under a reset | 18,396 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
+| Documents | 39 of 39 parse without a warning | `make doc-check` |
 | Planted bugs | 6 of 6 caught | `make mutants`, `doc/verification.rst` |
-| Fit on the device | 71,236 of 83,640 LUT slots (85%), 49,054 flip-flops, 167 of 208 DP16KD | `make pack` |
-| CI time | 14.3 minutes on a clean clone | `.ci/run` |
+| Fit on the device | 73,487 of 83,640 LUT slots (88%), 50,647 flip-flops, 167 of 208 DP16KD | `make pack` |
+| CI time | 7 minutes 48 seconds on a clean clone | `.ci/run` |
 
 ### Open
 
-No whole-design placement has finished routing yet, the placer's estimates
-miss clk_core, clk_link and clk_eth by a wide margin, and hold is not
-known; the design is 63,277 LUTs
-(LUT4 plus two per CCU2C) against the 52,800 of the requirements and uses
-167 block RAMs against 144; the Ethernet reset and timing-loss scenarios
-still fail; the long runs at load have not been repeated on the new plane
-path. All are in the known issues below with their figures.
+The design does not meet its clocks on the full device: the first routed
+placement (run 6, commit 3150583) reached 72.95 MHz on clk_core (80),
+119.79 MHz on clk_link (160) and 114.60 MHz on clk_eth (125), with no hold
+violation reported. The design is 65,274 LUTs (LUT4 plus two per CCU2C)
+against the 52,800 of the requirements and uses 167 block RAMs against
+144. The largest event takes about 470 us to reach the packer, line
+coverage and the long runs at load have not been measured on the current
+path, and six of the eight interface timing budgets do not close from what
+is known. All are in the known issues below with their figures.
 
 ## Known issues
 
+- **The whole design misses three clocks on the device.** Run 6 (commit
+  3150583, seed 1, static placer) placed in about 14 minutes and routed in
+  51: clk_core 72.95 MHz (80 required), clk_link 119.79 MHz (160) and
+  clk_eth 114.60 MHz (125); every other clock met, and no hold violation was
+  reported (`runs/pnr/full_place_route.rst`, Section 5). The worst paths were
+  a link FIFO's unregistered block RAM output into a decoder (13.70 ns),
+  `rst_link_n` crossing the die as a logic signal (8.35 ns) and a MAC framer
+  spread over 40 columns (8.73 ns). The link FIFO now presents its head from
+  a flip-flop stage; a per-plane copy of the link reset met its target out
+  of context but made the plane receiver testbench lose training on one
+  link, so it is held back (Section 6 of that record). Seeds 2 to 4 of
+  commit a7bf67f are in that record once they finish.
+- **Units below their out-of-context margin.** The Ethernet port reaches
+  156.54 to 165.40 MHz on clk_eth against 167 (`runs/common/reset_loads.rst`,
+  Section 4; 154.56 to 176.96 before the reset mend), and the plane receiver
+  with the link FIFO head stage 192.79 and 197.71 MHz on clk_link against
+  213 (`runs/pnr/full_place_route.rst`, Section 6).
 - **The whole design is over its LUT and block RAM budgets.** Synthesis of
-  commit 0489ba8 gives 53,159 LUT4 and 5,059 CCU2C (63,277 LUTs counting
-  two per carry cell) against the 52,800 of the requirements, and 167
-  DP16KD against 144; it packs into 71,236 of the device's 83,640 LUT slots
-  (`make pack`). The per-unit figures from that netlist are in the table
-  below; the units over their share are the plane lane and aligner, the
-  register slaves, the encoder and the packer, and the decoder with its
-  fragment buffer.
-
-  | Unit | Instances | LUTs per instance | Share of the requirements |
-  |---|---|---|---|
-  | link decoder | 16 | about 960 | 1,100 with its fragment buffer |
-  | fragment buffer | 16 | about 320 and 22 distributed RAM cells | (decoder share) |
-  | plane receiver (four links) | 4 | about 1,600 | 1,800 |
-  | plane lane | 4 | about 2,340 | 1,500 (aligner share) |
-  | event-ID aligner | 1 | about 2,110 | (aligner share) |
-  | tree encoder | 4 | about 1,650 | 1,500 |
-  | Ethernet port | 4 | about 1,870 | 2,000 |
-  | packer | 1 | about 2,700 | 2,500 |
-  | timing, supervisor, register slaves | 1 | about 6,250 | 3,000 |
-
-  The figures count LUT4 plus two per CCU2C by instance name in the
-  netlist of that commit, without the distributed RAM cells.
-
-  Further cuts planned: the decoders' ID extension and window arithmetic
-  shared across the links of a plane, the plane labeller's run stage, and
-  the descriptor windows of the fragment buffers (22 distributed RAM cells
-  each) moved into their block RAM.
-- **No whole-design placement has finished routing yet, and every clock
-  that matters misses in the placer's estimate.** Two static-placer seeds
-  placed the design in about 27 minutes; after placement nextpnr estimated
-  56 to 58 MHz for clk_core (80 required), 82 to 83 MHz for clk_link (160)
-  and 77 to 87 MHz for clk_eth (125), on a tree of commit 0489ba8 with an
-  uncommitted packer version (`runs/pnr/full_place_route.rst`, run 4). The
-  units met a third above their clocks out of context, so the loss comes
-  from the full device at 85% LUT fill; the worst routed paths are to be
-  read before any timing change. Hold has not been checked.
-- **Register slaves with captured read bits could not be placed.** A
-  smaller form of the register slaves (3,823 instead of 5,328 LUT slots)
-  captured every readable bit in a flip-flop cleared unless selected. In
-  three whole-design placements the heap placer found no legal site for one
-  of those flip-flops and the static placer stayed in strict legalisation
-  for over 45 minutes, so the slaves went back to read multiplexers.
-- **Two top-level scenarios fail** (`make tb-ci`), each a listed miss in CI.
-  domain_resets: a clk_eth reset cuts the MEPs being sent and every MEP
-  offered but not yet reported sent, and loses them with their store space
-  (991 of 13,828 events missing on commit 0489ba8). The control reset no
-  longer affects the supervisor. timing_loss: after the link reset a busy
-  front end sends its first comma only when its queue empties, so one link
-  realigned after the event-ID reset and the fragment it sent before
-  aligning was lost; the link was trained again when the walk reached that
-  event, so the record carries no missing flag. The fix planned flags such
-  a link missing in every event of the epoch that it closes without a
-  fragment until its first fragment is claimed.
-- **The long runs at load were not repeated on the new plane path.** On the
-  previous plane path, 10 ms at 80% load lost 11,130 of 160,185 events,
-  because the packer takes one plane word per cycle plus a gap per event
-  (about 5 cycles per event), and the link FIFOs overflowed behind it
-  (`runs/tb/long_runs.rst`). The packer still works that way.
-- **The plane lane labels about 0.7 hits per busy cycle** and starts a
-  fragment's read ports only after the previous fragment is released,
-  although the buffer's ports can run ahead. This meets the reference
-  traffic (7.4 to 7.7 cycles per event against 9.3) but not the stress
-  profiles spaced to 80% load, which need 1.0 to 1.13 hits per cycle per
-  plane (review finding A1), and a plane of 4,096 isolated hits takes about
-  as long as the completion window (A3).
-- **The aligner testbench has 20 failed checks.** A fragment cut by a
-  timing loss that finishes after its event was closed by the loss is
-  released as late, while the testbench expects it inside the event. It is a
-  listed miss.
-- **The truncated bit and link mask reach the event descriptor but not the
-  record**: the aligner now carries the truncated links, and the packer does
-  not yet write them.
+  commit 83fd874 gives 54,442 LUT4 and 5,416 CCU2C (65,274 LUTs counting two
+  per carry cell) against the 52,800 of the requirements, and 167 DP16KD
+  against 144; it packs into 73,487 of the device's 83,640 LUT slots. Every
+  unit above its share grew again with the mends of this round: the packer
+  to 3,071 LUTs (share 2,500), the plane lane to 2,467 (aligner share), the
+  aligner to 3,214 after the late-realignment flags (+723).
+- **The largest event is slow.** The plane lane labels a plane of 4,096
+  isolated hits at about 2.75 cycles per hit and the planes are taken one
+  after another, so the 4,481-word record reaches the packer about 470 us
+  after its crossing and its first part leaves only once it is staged whole
+  (`runs/lane/largest_event.rst`). Each fragment buffer holds one 1,024-hit
+  fragment for about 300 us meanwhile, so with the default window of 4,096
+  crossings the events behind it close incomplete and flagged
+  (`runs/buffer/unflagged_hits.rst`); the store cases of the testbench set a
+  window of 60,000 crossings. The stress profiles spaced to 80% load need 1.0
+  to 1.13 hits per cycle per plane (review finding A1).
+- **A stopped host is recognized only through the starvation time**, 100 ms
+  at its reset value, so a long record waits that long for a host that stopped
+  granting before its rest is discarded. A host holding about 123 short MEPs
+  that stops granting still stops the packer, because a part is pushed only
+  while the host's MEP queue has room. A host that becomes unusable between
+  its MEP opening and the record's first word gets a MEP holding only the
+  record header, with flag 4 set.
+- **Throttle with one usable bank** is raised whenever that bank holds data,
+  because its whole-MEP room (at most 3,988 words) is below the 4,096-word
+  reserve; it falls when the bank drains. The reserve case of the throttle
+  tests (`tb_store_reserve`) did not fail before the whole-MEP rule, so that
+  fault was not reproduced in the testbench. A MEP closed early by age uses up
+  a whole MEP of room.
+- **Header-only MEPs go only to enabled hosts**, so a disabled host that
+  restarts cannot find its place until it is enabled.
+- **A clk_ctrl reset returns every register to its reset value**, the port
+  IPv4 addresses included, so the control host writes its configuration again
+  after one, and a MEP opened before that closes by the 1,000 us default age.
+  `phy_reset_n` now follows only the power-up reset and PHY_CONTROL, so a
+  loss of PLL_L lock also resets the PHYs.
+- **Six of the eight interface timing budgets do not close from what is
+  known** (interface document, Section 4): RGMII receive and transmit, the
+  timing input, the front-end clock and commands, the flash and the link
+  taps, each for want of a board or device figure. MDIO and I2C close on the
+  assumed figures.
+- **Rules the hub needs from its users but does not enforce**:
+  `LATENCY_MAX + WINDOW` at most 65,536, event-ID resets at least
+  `LATENCY_MAX` crossings apart, and an event-ID reset at least every 2^32
+  crossings (107 s); the hub cannot set its reset count, so a front end
+  restarted alone needs the hub to be configured again. A fragment that
+  reaches its decoder 65,536 crossings after its crossing is extended one
+  wrap too late.
+- **Counters and records with open questions.** A late window drop for an
+  already closed event is probably counted in `LATE` as well as in `DROPS`
+  cause 4 (not read back). `BAD_TYPE` never counts, because port 0 drops such
+  requests first. A record of an event closed incomplete before any of its
+  fragments was claimed has no plane and no dropped fragment, which the
+  reference model's parser refuses. A link that realigns late is flagged
+  missing also in events where it had no hits.
+- **The aligner testbench has 20 failed checks** (a fragment cut by a timing
+  loss that finishes after its event was closed is released as late, while
+  the testbench expects it inside the event) and the timing input testbench
+  one; both are listed misses.
+- **The reset-load check judges** the crossings, the MAC, the packer's
+  credit and dispatch units and hub_core; 6,846 register bits of 20 other
+  modules loaded under a reset are only counted. It cannot see two instances
+  that sample one reset in different flip-flops.
 - **The clk_core switch relies on three unproven device behaviours** (no LUT
   glitch on an unused input, skew under 0.8 ns between the gate register and
   the output LUT, a PLL that has lost its reference stops or slows), because
-  nextpnr-ecp5 cannot route the DCSC primitive.
+  nextpnr-ecp5 cannot route the DCSC primitive. The PLL simulation models
+  follow the lock rule of the testbench, not a data sheet.
 - **A minimum fragment takes 26 decoder cycles**, against 27.5 cycles
-  between such fragments at full link load, so the decoder's margin on a
-  stream of one-hit fragments is small.
+  between such fragments at full link load.
 - **Training after configuration takes about 14 ms**, because one trainer
-  per plane scans its four links one after another.
-- **Smaller weaknesses found on the way**, none yet fixed:
-  - the packer limits a record to 4,095 words, while the largest event of
-    the specification needs up to 4,481;
-  - the packer updates a host's credit state in one cycle, folding in a send
-    of the same cycle, where the specification, following the dispatcher
-    model, describes a three-stage pipeline with an interlock; the
-    properties the model checks were tested on the packer in simulation
-    only, not model-checked on this form;
-  - the packer misses 107 MHz out of context (98.4 MHz, seed 1);
-  - the register map reads 0 for the store's free space, the packer's
-    per-host counters and each link's idle state, which hub_top does not
-    wire yet;
-  - the aligner closes events by the largest latency over all links rather
-    than the lagging link's own, which is later than needed but never early;
-  - the plane lane ends a stream when its address meets the first address
-    of the other direction, which relies on the addresses of a fragment
-    being distinct, as the tree code makes them;
-  - the whole hub does not elaborate in Icarus Verilog 13 (the plane lane
-    uses a variable in a constant expression), so the four-state run is not
-    possible yet;
-  - line coverage was not measured on the new plane path (85.00% on the
-    previous one, under the 90% a release needs);
-  - the MAC leaves at least 28 byte times between frames, about 1% of the
-    port at 1,472-byte MEPs;
-  - the ECP5 input delay step (25 ps) and the PLL phase convention are
-    assumed, not checked against the data sheets;
-  - the CI scenarios start from the device's zero configuration values, and
-    only the clean scenario is also run from random initial values.
+  per plane scans its four links one after another; the power-up test does
+  not reach training.
+- **Not measured on the current path**: line coverage (85.00% on an earlier
+  path, under the 90% a release needs) and the long runs at load (10 ms at
+  80% load lost 11,130 of 160,185 events on an earlier plane path,
+  `runs/tb/long_runs.rst`).
+- **Smaller weaknesses**: the MAC leaves at least 28 byte times between
+  frames, about 1% of the port at 1,472-byte MEPs; the ECP5 input delay step
+  (25 ps) and the PLL phase convention are assumed; the CI scenarios start
+  from the device's zero configuration values, and only the clean scenario
+  also runs from random initial values; the power-up test exercises port 0
+  only.
