@@ -36,88 +36,23 @@ module pll_fallback (
     // Timed model
     // -------------------------------------------------------------------------
 
-    // The output toggles 32 times in five input periods (6.25 ns steps), so
-    // each rising edge of clk_in launches the steps that fall in its own
-    // period, at their place in the five-period cycle, from the last
-    // measured period. Lock follows the rule of pll_timing with 250 periods,
-    // about 10 us.
-    localparam realtime NOMINAL        = 40ns;
-    localparam realtime LOCK_TOLERANCE = 250ps;
-    localparam int      LOCK_PERIODS   = 250;
-    localparam int      INPUTS         = 5;
-    localparam int      STEPS          = 32;
+    // Sixteen periods of clk_core take five input periods, so the model
+    // counts 32 half periods over five inputs. Lock needs 250 periods, about
+    // 10 us.
+    int step;
 
-    logic        core_clock;
-    logic        lock;
-    realtime     edge_last;
-    realtime     period;
-    int unsigned good;
-    int unsigned launches;
+    pll_model #(
+        .NOMINAL      (40ns),
+        .LOCK_PERIODS (250),
+        .INPUTS       (5),
+        .STEPS        (32)
+    ) model (
+        .clk_in (clk_in),
+        .step   (step),
+        .locked (locked)
+    );
 
-    assign clk_core = core_clock;
-    assign locked   = lock;
-
-    // The delays are computed at run time, so Verilator cannot rule out #0
-    /* verilator lint_off ZERODLY */
-    task automatic launch(input int unsigned number, input realtime start, input realtime length);
-        int input_index;
-        int first;
-        int last;
-
-        input_index = int'(number % INPUTS);
-        first       = (STEPS * input_index + INPUTS - 1) / INPUTS;
-        last        = (STEPS * (input_index + 1) + INPUTS - 1) / INPUTS;
-        for (int step = first; step < last; step++) begin
-            if (start + (step * INPUTS - STEPS * input_index) * length / STEPS > $realtime)
-                #(start + (step * INPUTS - STEPS * input_index) * length / STEPS - $realtime);
-            if (number != launches)
-                return;
-            core_clock = step % 2 == 0;
-        end
-
-        #(start + 1.5 * length - $realtime);
-        if (number == launches) begin
-            lock = 1'b0;
-            good = 0;
-        end
-    endtask
-    /* verilator lint_on ZERODLY */
-
-    // Input period and lock
-    initial begin
-        core_clock = 1'b0;
-        lock       = 1'b0;
-        edge_last  = -1.0;
-        period     = NOMINAL;
-        good       = 0;
-        launches   = 0;
-
-        forever begin
-            @(posedge clk_in);
-            if (edge_last >= 0.0) begin
-                period = $realtime - edge_last;
-                if (period >= NOMINAL - LOCK_TOLERANCE && period <= NOMINAL + LOCK_TOLERANCE) begin
-                    if (good < LOCK_PERIODS)
-                        good = good + 1;
-                end else begin
-                    good = 0;
-                    lock = 1'b0;
-                end
-                if (period < 0.8 * NOMINAL)
-                    period = 0.8 * NOMINAL;
-                if (period > 2.4 * NOMINAL)
-                    period = 2.4 * NOMINAL;
-            end
-            edge_last = $realtime;
-            if (good >= LOCK_PERIODS)
-                lock = 1'b1;
-
-            launches = launches + 1;
-            fork
-                launch(launches, edge_last, period);
-            join_none
-        end
-    end
+    assign clk_core = step >= 0 && step % 2 == 0;
 
 `endif
 `else

@@ -44,91 +44,26 @@ module pll_local (
     // Timed model
     // -------------------------------------------------------------------------
 
-    // The VCO runs at 20 steps of 2 ns per input period, and each rising
-    // edge of clk_in launches the 20 steps of its period from the last
-    // measured period. clk_ctrl takes eight steps, so its phase to the
-    // input repeats every second period. Lock follows the rule of pll_timing
-    // with 250 periods, about 10 us.
-    localparam realtime NOMINAL        = 40ns;
-    localparam realtime LOCK_TOLERANCE = 250ps;
-    localparam int      LOCK_PERIODS   = 250;
-    localparam int      STEPS          = 20;
+    // The VCO runs at 20 steps of 2 ns per input period. clk_ctrl takes eight
+    // steps, so its phase to the input repeats every second period, and the
+    // model counts 40 steps over two periods. Lock needs 250 periods, about
+    // 10 us.
+    int step;
 
-    logic        eth_clock;
-    logic        eth_90_clock;
-    logic        ctrl_clock;
-    logic        lock;
-    realtime     edge_last;
-    realtime     period;
-    int unsigned good;
-    int unsigned launches;
+    pll_model #(
+        .NOMINAL      (40ns),
+        .LOCK_PERIODS (250),
+        .INPUTS       (2),
+        .STEPS        (40)
+    ) model (
+        .clk_in (clk_in),
+        .step   (step),
+        .locked (locked)
+    );
 
-    assign clk_eth    = eth_clock;
-    assign clk_eth_90 = eth_90_clock;
-    assign clk_ctrl   = ctrl_clock;
-    assign locked     = lock;
-
-    // The delays are computed at run time, so Verilator cannot rule out #0
-    /* verilator lint_off ZERODLY */
-    task automatic launch(input int unsigned number, input realtime start, input realtime length);
-        int tick;
-
-        for (int step = 0; step < STEPS; step++) begin
-            if (start + step * length / STEPS > $realtime)
-                #(start + step * length / STEPS - $realtime);
-            if (number != launches)
-                return;
-            tick         = int'(number % 2) * STEPS + step;
-            eth_clock    = tick % 4 < 2;
-            eth_90_clock = tick % 4 == 1 || tick % 4 == 2;
-            ctrl_clock   = tick % 8 < 4;
-        end
-
-        #(start + 1.5 * length - $realtime);
-        if (number == launches) begin
-            lock = 1'b0;
-            good = 0;
-        end
-    endtask
-    /* verilator lint_on ZERODLY */
-
-    // Input period and lock
-    initial begin
-        eth_clock    = 1'b0;
-        eth_90_clock = 1'b0;
-        ctrl_clock   = 1'b0;
-        lock         = 1'b0;
-        edge_last    = -1.0;
-        period       = NOMINAL;
-        good         = 0;
-        launches     = 0;
-
-        forever begin
-            @(posedge clk_in);
-            if (edge_last >= 0.0) begin
-                period = $realtime - edge_last;
-                if (period >= NOMINAL - LOCK_TOLERANCE && period <= NOMINAL + LOCK_TOLERANCE) begin
-                    if (good < LOCK_PERIODS)
-                        good = good + 1;
-                end else begin
-                    good = 0;
-                    lock = 1'b0;
-                end
-                if (period < 0.8 * NOMINAL)
-                    period = 0.8 * NOMINAL;
-                if (period > 2.4 * NOMINAL)
-                    period = 2.4 * NOMINAL;
-            end
-            edge_last = $realtime;
-            if (good >= LOCK_PERIODS)
-                lock = 1'b1;
-
-            launches = launches + 1;
-            fork
-                launch(launches, edge_last, period);
-            join_none
-        end
-    end
+    assign clk_eth    = step >= 0 && step % 4 < 2;
+    assign clk_eth_90 = step >= 0 && (step % 4 == 1 || step % 4 == 2);
+    assign clk_ctrl   = step >= 0 && step % 8 < 4;
 
 `endif
 `else

@@ -46,88 +46,23 @@ module pll_timing (
     // Timed model
     // -------------------------------------------------------------------------
 
-    // Each rising edge of clk_in launches one input period of output edges,
-    // eight steps of the last measured period, so the outputs slow with the
-    // reference and stop low one period after it stops. Lock needs
-    // LOCK_PERIODS periods within LOCK_TOLERANCE of NOMINAL and falls at the
-    // first period outside that band or when an edge is 1.5 periods late.
-    localparam realtime NOMINAL        = 25ns;
-    localparam realtime LOCK_TOLERANCE = 250ps;
-    localparam int      LOCK_PERIODS   = 400;
-    localparam int      STEPS          = 8;
+    // Eight steps per input period
+    int step;
 
-    logic        link_clock;
-    logic        core_clock;
-    logic        bx_clock;
-    logic        lock;
-    realtime     edge_last;
-    realtime     period;
-    int unsigned good;
-    int unsigned launches;
+    pll_model #(
+        .NOMINAL      (25ns),
+        .LOCK_PERIODS (400),
+        .INPUTS       (1),
+        .STEPS        (8)
+    ) model (
+        .clk_in (clk_in),
+        .step   (step),
+        .locked (locked)
+    );
 
-    assign clk_link = link_clock;
-    assign clk_core = core_clock;
-    assign clk_bx   = bx_clock;
-    assign locked   = lock;
-
-    // The delays are computed at run time, so Verilator cannot rule out #0
-    /* verilator lint_off ZERODLY */
-    task automatic launch(input int unsigned number, input realtime start, input realtime length);
-        for (int step = 0; step < STEPS; step++) begin
-            if (start + step * length / STEPS > $realtime)
-                #(start + step * length / STEPS - $realtime);
-            if (number != launches)
-                return;
-            link_clock = step % 2 == 0;
-            core_clock = step % 4 < 2;
-            bx_clock   = step < STEPS / 2;
-        end
-
-        #(start + 1.5 * length - $realtime);
-        if (number == launches) begin
-            lock = 1'b0;
-            good = 0;
-        end
-    endtask
-    /* verilator lint_on ZERODLY */
-
-    // Input period and lock
-    initial begin
-        link_clock = 1'b0;
-        core_clock = 1'b0;
-        bx_clock   = 1'b0;
-        lock       = 1'b0;
-        edge_last  = -1.0;
-        period     = NOMINAL;
-        good       = 0;
-        launches   = 0;
-
-        forever begin
-            @(posedge clk_in);
-            if (edge_last >= 0.0) begin
-                period = $realtime - edge_last;
-                if (period >= NOMINAL - LOCK_TOLERANCE && period <= NOMINAL + LOCK_TOLERANCE) begin
-                    if (good < LOCK_PERIODS)
-                        good = good + 1;
-                end else begin
-                    good = 0;
-                    lock = 1'b0;
-                end
-                if (period < 0.8 * NOMINAL)
-                    period = 0.8 * NOMINAL;
-                if (period > 2.4 * NOMINAL)
-                    period = 2.4 * NOMINAL;
-            end
-            edge_last = $realtime;
-            if (good >= LOCK_PERIODS)
-                lock = 1'b1;
-
-            launches = launches + 1;
-            fork
-                launch(launches, edge_last, period);
-            join_none
-        end
-    end
+    assign clk_link = step >= 0 && step % 2 == 0;
+    assign clk_core = step >= 0 && step % 4 < 2;
+    assign clk_bx   = step >= 0 && step < 4;
 
 `endif
 `else
