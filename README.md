@@ -95,9 +95,9 @@ placement (run 6, commit 3150583) reached 72.95 MHz on clk_core (80),
 violation reported. The design is 65,274 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
-coverage and the long runs at load have not been measured on the current
-path, and six of the eight interface timing budgets do not close from what
-is known. All are in the known issues below with their figures.
+coverage is 87% against the 90% a release needs, the long runs at load have
+not been repeated on the current path, and six of the eight interface
+timing budgets do not close from what is known. All are in the known issues below with their figures.
 
 ## Known issues
 
@@ -192,8 +192,9 @@ is known. All are in the known issues below with their figures.
 - **Training after configuration takes about 14 ms**, because one trainer
   per plane scans its four links one after another; the power-up test does
   not reach training.
-- **Not measured on the current path**: line coverage (85.00% on an earlier
-  path, under the 90% a release needs) and the long runs at load (10 ms at
+- **Line coverage is 87.00%** (4,630 of 5,264 lines) over the CI scenarios
+  on commit 820c05e (`make tb-coverage`), under the 90% a release needs.
+- **The long runs at load were not repeated on the current path** (10 ms at
   80% load lost 11,130 of 160,185 events on an earlier plane path,
   `runs/tb/long_runs.rst`).
 - **Smaller weaknesses**: the MAC leaves at least 28 byte times between
