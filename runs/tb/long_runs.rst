@@ -41,3 +41,31 @@ packer that accepts the next descriptor with the last word of the previous
 event and takes a word per cycle from any plane that has one, and a faster
 region labeller in the fragment buffer. The dense profile's missing hits
 were not traced.
+
+4 Runs on Commit 820c05e
+========================
+
+``make tb-long TB_JOBS=4`` was run again on commit 820c05e, after the packer
+rework (records up to 4,608 words, 3.23 cycles per event), the labeller
+read-ahead and the published window drops. The results are listed below.
+
+.. table:: Runs at load, commit 820c05e
+
+   ==========================  ===========  =================  =================  ===========
+   Case                        Simulated    Events missing     Records differing  Throttle
+   ==========================  ===========  =================  =================  ===========
+   reference, 80%, 10 ms       10 ms        0 of 160,185       0 of 160,185       never
+   reference, full, 1 ms       1 ms         267 of 17,127      1,377 of 16,860    never
+   dense profile, 10 ms        10 ms        0 of 8,889         8,733 of 8,889     never
+   ==========================  ===========  =================  =================  ===========
+
+The reference traffic at 80% load now passes for 10 ms, every record bit for
+bit. At full load the first differing records come after about 780 us
+(event 1:31071), each short of a plane's hits and flagged dropped or not at
+all. In the dense profile the records carry the dropped flag of one link
+and are short of that link's hits (for example event 1:6889, link 14
+dropped, plane 3 with 63 of 90 hits). Both follow the plane lane's rate
+(review findings A1 and A3): the lanes fall behind, the walk passes the
+completion window and late fragments are dropped as window drops, which are
+now published and flagged. Full-load records short of hits without a flag
+were not traced in this run.

@@ -79,6 +79,7 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 | Control unit and core register slave | 106.10 to 111.72 MHz clk_ctrl (83), 109.21 and 112.30 MHz clk_core (107) | `runs/control/small_faults.rst` |
 | Timing loss to local clock | about 650 ns worst case (1 us allowed) | `runs/timing/timing.rst` |
 | Unit testbenches | 11 testbenches, 13,745,892 checks pass, 21 checks in 2 listed misses | `make unit` |
+| Reference traffic at 80% load | 10 ms, all 160,185 records bit for bit | `make tb-long` on commit 820c05e, `runs/tb/long_runs.rst` |
 | Top-level testbench | 31 of 31 CI scenarios pass (177 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
 | Power-up from the pins | register open answered 51.6 us after power-up in Icarus, 2,175 clock model checks pass | `make powerup`, `runs/timing/simulation_models.rst` |
 | Registers loaded under a reset | 18,396 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
@@ -95,8 +96,8 @@ placement (run 6, commit 3150583) reached 72.95 MHz on clk_core (80),
 violation reported. The design is 65,274 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
-coverage is 87% against the 90% a release needs, the long runs at load have
-not been repeated on the current path, and six of the eight interface
+coverage is 87% against the 90% a release needs, full load for 1 ms and the
+dense profile lose or cut events, and six of the eight interface
 timing budgets do not close from what is known. All are in the known issues below with their figures.
 
 ## Known issues
@@ -194,9 +195,14 @@ timing budgets do not close from what is known. All are in the known issues belo
   not reach training.
 - **Line coverage is 87.00%** (4,630 of 5,264 lines) over the CI scenarios
   on commit 820c05e (`make tb-coverage`), under the 90% a release needs.
-- **The long runs at load were not repeated on the current path** (10 ms at
-  80% load lost 11,130 of 160,185 events on an earlier plane path,
-  `runs/tb/long_runs.rst`).
+- **Full load and the dense profile are not lossless.** On commit 820c05e
+  (`make tb-long`, `runs/tb/long_runs.rst`, Section 4) the reference traffic
+  at 80% load passed for 10 ms with all 160,185 records bit for bit, but 1 ms
+  at full load lost 267 of 17,127 events with 1,377 records differing, and
+  10 ms of the dense profile at 80% load gave 8,733 of 8,889 records short of
+  one link's hits, flagged dropped. Both follow the plane lane's rate. Some
+  full-load records are short of a plane's hits without a flag; this was
+  not traced.
 - **Smaller weaknesses**: the MAC leaves at least 28 byte times between
   frames, about 1% of the port at 1,472-byte MEPs; the ECP5 input delay step
   (25 ps) and the PLL phase convention are assumed; the CI scenarios start
