@@ -23,19 +23,20 @@ module link_input_cell #(
     // DELAYF step of 25 ps nominal, not checked against the data sheet.
 
 `ifdef SIMULATION
-`ifdef BENCH_CLOCKS
 
     // -------------------------------------------------------------------------
-    // Bench-driven model
+    // Behavioural model
     // -------------------------------------------------------------------------
 
     localparam int TAP_WIDTH = $clog2(TAPS);
 
-    // A testbench reads tap and tap_step_ps to decide which bit the real
-    // cell would capture at each edge, and drives pad with it.
+    // A bench that drives the clocks itself (BENCH_CLOCKS) reads tap and
+    // tap_step_ps to decide which bit the real cell would capture at each
+    // edge, and drives pad with it. Otherwise the model delays pad itself.
     logic [TAP_WIDTH-1:0] tap /* verilator public_flat_rd */;
     logic [15:0]          tap_step_ps /* verilator public_flat_rd */;
     logic                 move_last;
+    logic                 sampled;
     logic                 rise_bit;
     logic                 fall_bit;
 
@@ -61,49 +62,12 @@ module link_input_cell #(
 
     assign delay_limit = delay_direction ? tap == '0 : tap == TAP_WIDTH'(TAPS - 1);
 
-    always_ff @(posedge clk)
-        rise_bit <= pad;
-
-    always_ff @(negedge clk)
-        fall_bit <= pad;
-
-    always_ff @(posedge clk)
-        data <= {fall_bit, rise_bit};
-
+`ifdef BENCH_CLOCKS
+    assign sampled = pad;
 `else
+    logic delayed;
 
-    // -------------------------------------------------------------------------
-    // Timed model
-    // -------------------------------------------------------------------------
-
-    localparam int TAP_WIDTH = $clog2(TAPS);
-
-    logic [TAP_WIDTH-1:0] tap;
-    logic                 move_last;
-    logic                 delayed;
-    logic                 rise_bit;
-    logic                 fall_bit;
-
-    initial begin
-        tap       = '0;
-        move_last = 1'b0;
-        delayed   = 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-        move_last <= delay_move;
-
-        if (!delay_load_n)
-            tap <= '0;
-        else if (delay_move && !move_last) begin
-            if (delay_direction && tap != '0)
-                tap <= tap - 1'b1;
-            else if (!delay_direction && tap != TAP_WIDTH'(TAPS - 1))
-                tap <= tap + 1'b1;
-        end
-    end
-
-    assign delay_limit = delay_direction ? tap == '0 : tap == TAP_WIDTH'(TAPS - 1);
+    initial delayed = 1'b0;
 
     // Transport delay, so a bit shorter than the delay still passes. The
     // delay is only known at run time, hence the lint waiver.
@@ -112,16 +76,18 @@ module link_input_cell #(
         delayed <= #(tap * TAP_STEP_PS * 1ps) pad;
     /* verilator lint_on ZERODLY */
 
+    assign sampled = delayed;
+`endif
+
     always_ff @(posedge clk)
-        rise_bit <= delayed;
+        rise_bit <= sampled;
 
     always_ff @(negedge clk)
-        fall_bit <= delayed;
+        fall_bit <= sampled;
 
     always_ff @(posedge clk)
         data <= {fall_bit, rise_bit};
 
-`endif
 `else
 
     // -------------------------------------------------------------------------
