@@ -68,6 +68,11 @@ constexpr uint64_t kHandshake      = 1000;    // flush_done rise and fall
 constexpr size_t   kAnchor         = 16;      // characters that place a read run among those sent
 constexpr size_t   kFifoDepth      = 2048;
 
+// Loss rule of tb_link_quad (LOSS_ERRORS, LOSS_CHARS)
+constexpr unsigned kLossErrors = 4;
+constexpr uint64_t kLossChars  = 64;
+constexpr uint64_t kDeferChars = 16;      // a corruption may wait this long for a neutral symbol
+
 int64_t floor_div(int64_t a, int64_t b)
 {
     const int64_t q = a / b;
@@ -357,26 +362,54 @@ public:
             addresses.push_back(static_cast<uint32_t>(rng_.below(1u << 17)));
         const Fragment fragment = encode_fragment(static_cast<uint16_t>(rng_.next()),
                                                   static_cast<uint8_t>(rng_.below(8)), 1, k, addresses);
-        std::vector<Character> characters = fragment.characters();
-        if (setups_[k].unused_controls && rng_.below(5) == 0)
-            characters.insert(characters.begin() + 1 + rng_.below(characters.size() - 1),
-                              {true, unused_controls[rng_.below(sizeof unused_controls)]});
+        const std::vector<Character> characters = fragment.characters();
+        size_t control_at = SIZE_MAX;
+        uint8_t control = 0;
+        if (setups_[k].unused_controls && rng_.below(5) == 0) {
+            control_at = 1 + rng_.below(characters.size() - 1);
+            control = unused_controls[rng_.below(sizeof unused_controls)];
+        }
 
         const unsigned spacing = setups_[k].corrupt_spacing;
-        for (const Character& c : characters) {
+        for (size_t i = 0; i < characters.size(); ++i) {
+            if (i == control_at && error_room(k)) {
+                error_at_[k].push_back(queued_[k]);
+                tx_[k].send({true, control});
+                ++queued_[k];
+            }
             bool corrupt = false;
             if (spacing != 0 && --corrupt_countdown_[k] == 0) {
-                corrupt = true;
-                corrupt_countdown_[k] = spacing / 2 + rng_.below(spacing);
+                if (error_room(k)) {
+                    corrupt = true;
+                    error_at_[k].push_back(queued_[k]);
+                    corrupt_countdown_[k] = spacing / 2 + rng_.below(spacing);
+                } else {
+                    corrupt_countdown_[k] = 1;
+                }
             }
-            tx_[k].send(c, corrupt);
+            tx_[k].send(characters[i], corrupt);
+            ++queued_[k];
         }
+
         const unsigned gap = gaps[rng_.below(10)];
         for (unsigned g = 0; g < gap; ++g)
             tx_[k].send(comma_character());
+        queued_[k] += gap;
     }
 
 private:
+    // Random errors are kept under the loss rule, so that a link is lost
+    // only where a test means it to be. An unused control or a corruption
+    // is left out while LOSS_ERRORS - 1 others lie within the characters
+    // of one loss period before it, with room for a deferred corruption.
+    bool error_room(int k)
+    {
+        std::deque<uint64_t>& errors = error_at_[k];
+        while (!errors.empty() && errors.front() + kLossChars + kDeferChars <= queued_[k])
+            errors.pop_front();
+        return errors.size() < kLossErrors - 1;
+    }
+
     void step()
     {
         if (link_running_ && next_link_ <= next_core_)
@@ -523,6 +556,8 @@ private:
     std::array<std::vector<Read>, kLinks> reads_;
     std::array<std::vector<int64_t>, kLinks> arrival_;
     std::array<unsigned, kLinks> corrupt_countdown_{};
+    std::array<uint64_t, kLinks> queued_{};
+    std::array<std::deque<uint64_t>, kLinks> error_at_;
 
     std::array<unsigned, kLinks> last_tap_{};
     std::array<unsigned, kLinks> sweeps_{};
@@ -758,6 +793,28 @@ void check_tap_report(Bench& bench, int k, const char* name)
           static_cast<long long>(bench.eye_margin(k)));
 }
 
+// A loss period of LOSS_CHARS characters can hold no more than
+// LOSS_ERRORS - 1 error markers of the sent stream, or the link is lost by
+// the loss rule. Any kLossChars + 1 symbols cover at most one period, with a
+// symbol to spare for the decoder's take of a character.
+void check_loss_margin(Bench& bench, int k, const char* name)
+{
+    std::vector<uint64_t> markers;
+    for (const Expected& e : bench.tx(k).expected())
+        if (e.character == error_character())
+            markers.push_back(e.symbol);
+    const size_t span = kLossErrors - 1;
+    uint64_t first = 0;
+    uint64_t last = 0;
+    for (size_t i = 0; i + span < markers.size() && last == 0; ++i)
+        if (markers[i + span] - markers[i] <= kLossChars) {
+            first = markers[i];
+            last = markers[i + span];
+        }
+    check(last == 0, "%s: stimulus sends link %d %u error markers within symbols %llu to %llu", name, k, kLossErrors,
+          static_cast<unsigned long long>(first), static_cast<unsigned long long>(last));
+}
+
 // Training, with each link's traffic started while the others are scanned
 bool train_all(Bench& bench, Streams& streams, const std::array<bool, kLinks>& live, uint64_t limit, const char* name)
 {
@@ -930,8 +987,10 @@ void run_plane(const Plane& plane, uint16_t invalid)
     bench.cycles(8000);
     quiesce(bench, "traffic");
     streams.close_all();
-    for (int k = 0; k < kLinks; ++k)
+    for (int k = 0; k < kLinks; ++k) {
+        check_loss_margin(bench, k, "traffic");
         check(bench.falls(k) == 0, "traffic: link %d lost link_trained %u times", k, bench.falls(k));
+    }
     for (int k = 0; k < kLinks; ++k) {
         const bool errors = plane.setups[k].corrupt_spacing != 0 || plane.setups[k].unused_controls;
         bool distinct = errors == (streams.errors(k) > 0);
