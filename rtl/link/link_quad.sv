@@ -54,15 +54,27 @@ module link_quad #(
 
     assign train_rst_n = rst_core_n || train_started;
 
-    // rst_link_n is asserted without clk_link during a timing loss, so the
-    // core side watches the reset itself. The extra stage lets the cleared
-    // alignment arrive first when the reset ends.
+    // Every clk_link load of the plane takes this copy of rst_link_n,
+    // because one synchronizer output cannot reach all four planes within a
+    // clk_link cycle. The copy asserts with rst_link_n, also without
+    // clk_link, and releases two cycles after it.
+    logic plane_rst_n;
+
+    reset_sync plane_reset (
+        .clk    (clk_link),
+        .arst_n (rst_link_n),
+        .rst_n  (plane_rst_n)
+    );
+
+    // The link reset is asserted without clk_link during a timing loss, so
+    // the core side watches the plane copy itself. The extra stage lets the
+    // cleared alignment arrive first when the reset ends.
     logic link_up;
 
     sync_flag #(.STAGES(3)) link_up_sync (
         .clk   (clk_core),
         .rst_n (1'b1),
-        .d     (rst_link_n),
+        .d     (plane_rst_n),
         .q     (link_up)
     );
 
@@ -74,7 +86,7 @@ module link_quad #(
     logic                  window_tick;
 
     always_ff @(posedge clk_link) begin
-        if (!rst_link_n) begin
+        if (!plane_rst_n) begin
             tick_count  <= '0;
             window_tick <= 1'b0;
         end else begin
@@ -108,7 +120,7 @@ module link_quad #(
             .LOSS_ERRORS (LOSS_ERRORS)
         ) receiver (
             .clk_link           (clk_link),
-            .rst_link_n         (rst_link_n),
+            .rst_link_n         (plane_rst_n),
             .rx_bits            (rx_bits[link]),
             .window_tick        (window_tick),
             .code_valid         (code_valid[link]),
@@ -149,7 +161,7 @@ module link_quad #(
         .LANES (LINKS)
     ) decode (
         .clk        (clk_link),
-        .rst_n      (rst_link_n),
+        .rst_n      (plane_rst_n),
         .code_valid (code_valid),
         .code_first (code_first),
         .code       (code),
