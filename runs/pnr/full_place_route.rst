@@ -275,3 +275,143 @@ testbenches clean and 21 failed checks in the two listed misses. No
 whole-design synthesis, pack or placement, no ``make powerup`` and no
 top-level testbench run was made on these changes, and the Section 6.2
 plane copy was not run in the top-level testbench.
+
+8 Per-Plane Link Reset
+======================
+
+Run 7 missed only clk_link (122.09 MHz against 160 MHz), on the same path
+as run 6: the link reset left ``timing.resets.link_reset.held`` at (46,13)
+and reached the aligner of plane 3, link 1, at (116,79) through 5.97 ns of
+routing. The plane copy of Section 6.2 is now committed with every
+``clk_link`` load of the plane on it, the shared 8b/10b decoder included,
+and the unit test that failed with it has been mended. The runs below were
+made on commit 6f06d81 unless stated.
+
+8.1 Cause of the Link 1 Loss
+----------------------------
+
+A trace of the ``link_quad`` unit test with the plane copy showed that the
+receiver behaved correctly. Every character read from link 1 matched the
+sent stream up to the loss, and the four faults that filled the loss window
+were four error markers that the stimulus itself sent within 60 characters,
+where the test sets ``LOSS_ERRORS`` to 4 per 64 characters. The lines
+below come from a dump added to the test for this trace and not
+committed::
+
+   DBG marker expected 9694 symbol 27177 (mismatch at expected 9755 symbol 27238)
+   DBG marker expected 9702 symbol 27185 (mismatch at expected 9755 symbol 27238)
+   DBG marker expected 9734 symbol 27217 (mismatch at expected 9755 symbol 27238)
+   DBG marker expected 9753 symbol 27236 (mismatch at expected 9755 symbol 27238)
+
+The mismatch at symbol 27238 is the marker written when training was lost.
+The test placed its unused controls (one fragment in five) and its
+corruptions (130 to 390 characters apart) without regard to the loss rule,
+so a cluster of four markers was a matter of chance. It also draws the line
+jitter, the reads and the traffic from one random generator, and a change of
+the receiver's timing moves the scan and with it every later draw. On the
+original RTL the draw held at most three markers in any 64 symbols, and
+with the copy it held one cluster of four. The loss therefore follows the
+stimulus and not the phase of the decoder's slot rotation. This is
+confirmed by the variants in Section 8.3, which all pass once the stimulus
+keeps under the rule, whichever of the decoder and the receivers takes the
+copy.
+
+The decoder needs no particular phase, because each lane's code and
+``code_first`` hold until its next ``code_valid``, characters of one lane
+come at least five cycles apart and every lane is granted once in four
+cycles. The trainer sees the plane copy through the three-stage crossing
+into ``clk_core``, which now takes the copy instead of ``rst_link_n``, so the
+cleared alignment still arrives ahead of ``link_up``.
+
+8.2 Test Mend
+-------------
+
+The test now leaves out an unused control, or postpones a corruption,
+while three other error events were queued within the last 64 + 16
+characters. The 16 characters cover a corruption waiting for a neutral
+symbol. A new check, ``check_loss_margin``, fails when the sent stream holds
+four error markers within 65 symbols, so a stimulus that can trip the loss
+rule is reported as such and not as a receiver fault. Run on the old
+generator with the plane copy, it fails as expected::
+
+   FAIL: traffic: stimulus sends link 1 4 error markers within symbols 27177 to 27236
+   FAIL: traffic: link 1 lost link_trained 1 times
+
+The rule follows specification, Section 12.2 (a trained link is declared
+lost after ``LOSS_ERRORS`` faults within one period), and the character
+interface of specification, Section 13.1, is unchanged. The test limits
+``kLossErrors`` and ``kLossChars`` repeat the parameters of
+``tb_link_quad`` and must be kept equal to them by hand.
+
+8.3 Figures
+-----------
+
+The ``link_quad`` unit test gave the following results on the old and the
+mended stimulus. The old-stimulus result of the copy without the decoder is
+the one of Section 6.2, and every other entry was run for this section.
+
+.. table:: link_quad unit test by reset variant
+
+   =========================================  =============  ======================
+   RTL                                        Old stimulus   Mended stimulus
+   =========================================  =============  ======================
+   no copy (commit cf899fa)                   30,779 passed  30,771 passed
+   copy on every load (6f06d81)               5 of 32,129    30,779 passed
+                                              failed
+   copy on every load but the decoder         30,771 passed  30,771 passed
+   receivers on ``rst_link_n``, rest on copy  not run        30,779 passed
+   three-stage copy on every load             not run        30,763 passed
+   four-stage copy on every load              not run        30,771 passed
+   =========================================  =============  ======================
+
+The copy was placed out of context with ``scripts/ooc_timing.sh link_quad
+213`` on seeds 1 and 2 side by side. The script holds both clocks to 213
+MHz and exits with 2 on the clk_core figures, which are judged against 107
+MHz. The figures equal those of the uncommitted copy in Section 6.2.
+
+.. table:: link_quad out of context, commit 6f06d81
+
+   ====  =====  ==========  ==========  ==========
+   Seed  LUTs   Flip-flops  clk_link    clk_core
+   ====  =====  ==========  ==========  ==========
+   1     1,592  1,836       231.11 MHz  140.39 MHz
+   2     1,592  1,836       218.91 MHz  135.57 MHz
+   ====  =====  ==========  ==========  ==========
+
+The link reset is no longer among the worst clk_link paths. Seed 1 ends in
+the aligner of link 0 (``confirm`` to ``doubt`` to the reset pin of
+``suspect``, 4.33 ns, 1.42 ns logic), and seed 2 in the write pointer of
+the link 0 FIFO (4.57 ns, 1.68 ns logic). The last stage of the copy drives 262 cell
+inputs of the out-of-context netlist: 243 flip-flop reset pins directly,
+24 through a LUT, and the rest as LUT or data inputs. On seed 1 it was
+placed at (59,52), next to the plane.
+
+The other checks run on commit 6f06d81 are listed below.
+
+.. table:: Checks on commit 6f06d81
+
+   ====================================================  ==============================================
+   Check                                                 Result
+   ====================================================  ==============================================
+   ``scripts/run_units.py --jobs 2``                     13,745,892 passed, 9 of 11 testbenches clean,
+                                                         21 failed checks in the listed misses of
+                                                         event_aligner and timing_input
+   ``make lint``                                         clean
+   ``make reset-check``                                  18,404 passed, 0 failed
+   ``make powerup``                                      PASS
+   ``Vhub_top --jobs 2 --zero-init``, six cases          37 passed, 0 failed (clean, reset_link,
+                                                         timing_stop_high, timing_slow, crc_errors,
+                                                         bad_characters)
+   ====================================================  ==============================================
+
+8.4 Not Run and Open
+--------------------
+
+No whole-design synthesis, pack or placement was run, so the clk_link
+figure of the full design with the copy is not known. In the full design
+the spread of each plane decides whether the net of its copy stays short.
+The reset pin of ``suspect`` is still driven by a LUT that joins the reset
+with ``move``, ``confirm`` and ``doubt``. ``make reset-check`` does not
+judge the link modules (``link_quad``, ``link_rx`` and ``link_align`` are
+outside its module set). The remaining top-level cases, ``make tb-ci`` and
+``make mutants`` were not run.
