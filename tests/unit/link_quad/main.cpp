@@ -67,11 +67,7 @@ constexpr int64_t  kWriteLatencyPs = 200000;  // pad to link FIFO write
 constexpr uint64_t kHandshake      = 1000;    // flush_done rise and fall
 constexpr size_t   kAnchor         = 16;      // characters that place a read run among those sent
 constexpr size_t   kFifoDepth      = 2048;
-
-// Loss rule of tb_link_quad (LOSS_ERRORS, LOSS_CHARS)
-constexpr unsigned kLossErrors = 4;
-constexpr uint64_t kLossChars  = 64;
-constexpr uint64_t kDeferChars = 16;      // a corruption may wait this long for a neutral symbol
+constexpr uint64_t kDeferChars     = 16;      // a corruption may wait this long for a neutral symbol
 
 int64_t floor_div(int64_t a, int64_t b)
 {
@@ -271,6 +267,8 @@ public:
     bool trained(int k) const { return (top_->link_trained >> k) & 1; }
     bool flush_done(int k) const { return (top_->flush_done >> k) & 1; }
     unsigned tap(int k) const { return (top_->cell_tap >> (7 * k)) & 0x7F; }
+    unsigned loss_errors() const { return top_->loss_errors; }
+    uint64_t loss_chars() const { return top_->loss_chars; }
     unsigned status_tap(int k) const { return (top_->status_tap >> (7 * k)) & 0x7F; }
     uint16_t code_errors(int k) const { return static_cast<uint16_t>(top_->status_code_errors >> (16 * k)); }
     uint16_t overflows(int k) const { return static_cast<uint16_t>(top_->status_overflows >> (16 * k)); }
@@ -405,9 +403,9 @@ private:
     bool error_room(int k)
     {
         std::deque<uint64_t>& errors = error_at_[k];
-        while (!errors.empty() && errors.front() + kLossChars + kDeferChars <= queued_[k])
+        while (!errors.empty() && errors.front() + loss_chars() + kDeferChars <= queued_[k])
             errors.pop_front();
-        return errors.size() < kLossErrors - 1;
+        return errors.size() + 1 < loss_errors();
     }
 
     void step()
@@ -795,24 +793,30 @@ void check_tap_report(Bench& bench, int k, const char* name)
 
 // A loss period of LOSS_CHARS characters can hold no more than
 // LOSS_ERRORS - 1 error markers of the sent stream, or the link is lost by
-// the loss rule. Any kLossChars + 1 symbols cover at most one period, with a
+// the loss rule. Any LOSS_CHARS + 1 symbols cover at most one period, with a
 // symbol to spare for the decoder's take of a character.
 void check_loss_margin(Bench& bench, int k, const char* name)
 {
+    const bool rule = bench.loss_errors() >= 2 && bench.loss_chars() >= 2;
+    check(rule, "%s: loss rule of %u errors in %llu characters", name, bench.loss_errors(),
+          static_cast<unsigned long long>(bench.loss_chars()));
+    if (!rule)
+        return;
+
     std::vector<uint64_t> markers;
     for (const Expected& e : bench.tx(k).expected())
         if (e.character == error_character())
             markers.push_back(e.symbol);
-    const size_t span = kLossErrors - 1;
+    const size_t span = bench.loss_errors() - 1;
     uint64_t first = 0;
     uint64_t last = 0;
     for (size_t i = 0; i + span < markers.size() && last == 0; ++i)
-        if (markers[i + span] - markers[i] <= kLossChars) {
+        if (markers[i + span] - markers[i] <= bench.loss_chars()) {
             first = markers[i];
             last = markers[i + span];
         }
-    check(last == 0, "%s: stimulus sends link %d %u error markers within symbols %llu to %llu", name, k, kLossErrors,
-          static_cast<unsigned long long>(first), static_cast<unsigned long long>(last));
+    check(last == 0, "%s: stimulus sends link %d %u error markers within symbols %llu to %llu", name, k,
+          bench.loss_errors(), static_cast<unsigned long long>(first), static_cast<unsigned long long>(last));
 }
 
 // Training, with each link's traffic started while the others are scanned

@@ -24,11 +24,16 @@ module tb_link_quad (
     output logic [15:0] cell_step_ps,
     output logic [27:0] status_tap,
     output logic [63:0] status_code_errors,
-    output logic [63:0] status_overflows
+    output logic [63:0] status_overflows,
+    output logic [7:0]  loss_errors,
+    output logic [7:0]  loss_chars
 );
 
     localparam int LINKS = 4;
     localparam int TAPS  = 128;
+
+    localparam int LOSS_ERRORS = 4;
+    localparam int LOSS_CHARS  = 64;
 
     logic [LINKS-1:0][1:0]  rx_bits;
     logic [LINKS-1:0]       delay_direction;
@@ -76,8 +81,8 @@ module tb_link_quad (
         .TAPS          (TAPS),
         .TRAIN_CHARS   (32),
         .ACQUIRE_CHARS (64),
-        .LOSS_CHARS    (64),
-        .LOSS_ERRORS   (4),
+        .LOSS_CHARS    (LOSS_CHARS),
+        .LOSS_ERRORS   (LOSS_ERRORS),
         .MIN_EYE       (8)
     ) receiver (
         .clk_link           (clk_link),
@@ -107,5 +112,7 @@ module tb_link_quad (
     assign status_tap         = tap;
     assign status_code_errors = code_errors;
     assign status_overflows   = overflows;
+    assign loss_errors        = 8'(LOSS_ERRORS);
+    assign loss_chars         = 8'(LOSS_CHARS);
 
 endmodule
