@@ -280,7 +280,7 @@ plane copy was not run in the top-level testbench.
 ======================
 
 Run 7 missed only clk_link (122.09 MHz against 160 MHz), on the same path
-as run 6: the link reset left ``timing.resets.link_reset.held`` at (46,13)
+as run 6. The link reset left ``timing.resets.link_reset.held`` at (46,13)
 and reached the aligner of plane 3, link 1, at (116,79) through 5.97 ns of
 routing. The plane copy of Section 6.2 is now committed with every
 ``clk_link`` load of the plane on it, the shared 8b/10b decoder included,
@@ -332,36 +332,41 @@ characters. The 16 characters cover a corruption waiting for a neutral
 symbol. A new check, ``check_loss_margin``, fails when the sent stream holds
 four error markers within 65 symbols, so a stimulus that can trip the loss
 rule is reported as such and not as a receiver fault. Run on the old
-generator with the plane copy, it fails as expected::
+generator with the plane copy, it fails as expected (32,139 passed, 6
+failed)::
 
    FAIL: traffic: stimulus sends link 1 4 error markers within symbols 27177 to 27236
    FAIL: traffic: link 1 lost link_trained 1 times
 
 The rule follows specification, Section 12.2 (a trained link is declared
 lost after ``LOSS_ERRORS`` faults within one period), and the character
-interface of specification, Section 13.1, is unchanged. The test limits
-``kLossErrors`` and ``kLossChars`` repeat the parameters of
-``tb_link_quad`` and must be kept equal to them by hand.
+interface of specification, Section 13.1, is unchanged. The test reads
+``LOSS_ERRORS`` and ``LOSS_CHARS`` from ``tb_link_quad`` through two
+constant outputs, so the stimulus rule follows the receiver's parameters,
+and it fails when the rule read is under two errors or two characters.
 
 8.3 Figures
 -----------
 
 The ``link_quad`` unit test gave the following results on the old and the
-mended stimulus. The old-stimulus result of the copy without the decoder is
-the one of Section 6.2, and every other entry was run for this section.
+mended stimulus. The mended column was run with the test as committed after
+6f06d81, which reads the loss rule from ``tb_link_quad`` and checks it
+(eight checks more than the first mend). The old-stimulus result of the
+copy without the decoder is the one of Section 6.2, and every other entry
+was run for this section.
 
 .. table:: link_quad unit test by reset variant
 
    =========================================  =============  ======================
    RTL                                        Old stimulus   Mended stimulus
    =========================================  =============  ======================
-   no copy (commit cf899fa)                   30,779 passed  30,771 passed
-   copy on every load (6f06d81)               5 of 32,129    30,779 passed
+   no copy (commit cf899fa)                   30,779 passed  30,779 passed
+   copy on every load (6f06d81)               5 of 32,129    30,787 passed
                                               failed
-   copy on every load but the decoder         30,771 passed  30,771 passed
-   receivers on ``rst_link_n``, rest on copy  not run        30,779 passed
-   three-stage copy on every load             not run        30,763 passed
-   four-stage copy on every load              not run        30,771 passed
+   copy on every load but the decoder         30,771 passed  30,779 passed
+   receivers on ``rst_link_n``, rest on copy  not run        30,787 passed
+   three-stage copy on every load             not run        30,771 passed
+   four-stage copy on every load              not run        30,779 passed
    =========================================  =============  ======================
 
 The copy was placed out of context with ``scripts/ooc_timing.sh link_quad
@@ -386,7 +391,10 @@ inputs of the out-of-context netlist: 243 flip-flop reset pins directly,
 24 through a LUT, and the rest as LUT or data inputs. On seed 1 it was
 placed at (59,52), next to the plane.
 
-The other checks run on commit 6f06d81 are listed below.
+The other checks run on commit 6f06d81 are listed below. The unit tests
+were run again on commit b2a81ce, after the test read its loss rule from
+the testbench, and gave 13,745,900 passed with the same testbenches clean
+and the same listed misses.
 
 .. table:: Checks on commit 6f06d81
 
