@@ -774,6 +774,12 @@ value, the control host writes its configuration again after one.
                                                                  clock runs
    ============  ==============================================  ==============================================
 
+Each plane takes its own copy of ``rst_link_n`` from a two-stage reset
+synchronizer placed with the plane. The copy asserts with ``rst_link_n``,
+also while ``clk_link`` is stopped, releases two ``clk_link`` cycles after
+it, and resets the plane's link receivers, shared decoder and loss window,
+whose periods count from its release.
+
 The eye-scan training runs in ``clk_core`` but is reset only by the first core
 reset after configuration, so a later core reset, a link reset or a timing
 loss keeps each link's chosen tap and the link realigns at the first comma
@@ -852,7 +858,9 @@ logic, sample their domain reset in the same way.
    link FIFO, 16 instances                     clk_link, clk_core                 Gray pointers, read-side reset  one clk_core period
    link status and training flags              clk_link, clk_core                 two-stage, short running        one clk_core period
                                                                                   counts
-   link reset seen by the trained flag         rst_link_n, clk_core               three-stage                     one clk_core period
+   plane copies of the link reset, 4           rst_link_n, clk_link               reset synchronizer              one clk_link period
+   link reset seen by the trained flag         plane copy of rst_link_n,          three-stage                     one clk_core period
+                                               clk_core
    MEP transmit buffer, 4 instances            clk_core, clk_eth                  Gray pointers                   one clk_eth period
    MEP sent reports, 4 instances               clk_eth, clk_core                  held-word handshake             one clk_core period
    credit grants, 4 instances                  clk_eth, clk_core                  held-word handshake             one clk_core period
