@@ -13,6 +13,7 @@ module aligner_link (
     // verilator lint_on UNUSEDSIGNAL
     input  logic        next_done,
     input  logic        next_dropped,
+    input  logic        next_lost,
     input  logic        link_idle,
     input  logic        link_usable,
     input  logic [15:0] latency,
@@ -47,6 +48,8 @@ module aligner_link (
     output logic        late_now,
     output logic        late_next,
     output logic        ahead,
+    output logic        lost_now,
+    output logic        lost_next,
     output logic        moved,
     output logic        missing_now,
     output logic        missing_next,
@@ -114,8 +117,15 @@ module aligner_link (
   assign late_far   = next_valid && next_done && (earlier_epoch || (same_epoch && negative));
   assign ahead_far  = link_usable && next_valid && same_epoch && !negative;
 
-  logic [12:0] when_adjacent;
-  logic [12:0] when_far;
+  // A link with a loss open is flagged dropped in every event for which it
+  // offers no fragment, because a lost fragment may have been the event's.
+  logic lost_x, lost_n, lost_far;
+  assign lost_x   = link_usable && next_lost && !present_x;
+  assign lost_n   = link_usable && next_lost && !present_n;
+  assign lost_far = link_usable && next_lost;
+
+  logic [14:0] when_adjacent;
+  logic [14:0] when_far;
 
   assign when_adjacent = {forced_now || expired || (capped && closed_x),
                           forced_next || expired || (capped && closed_n),
@@ -129,7 +139,9 @@ module aligner_link (
                           ready_n,
                           late_x && !plane_busy,
                           late_n && !plane_busy,
-                          link_usable && next_valid && same_epoch};
+                          link_usable && next_valid && same_epoch,
+                          lost_x,
+                          lost_n};
 
   assign when_far      = {forced_now || expired || (capped && closed_far),
                           forced_next || expired || (capped && closed_far),
@@ -143,12 +155,14 @@ module aligner_link (
                           1'b0,
                           late_far && !plane_busy,
                           late_far && !plane_busy,
-                          ahead_far};
+                          ahead_far,
+                          lost_far,
+                          lost_far};
 
   always_ff @(posedge clk_core) begin
     {pass_now, pass_next, open_now, open_next, present_now, present_next,
      stop_now, stop_next, ready_now, ready_next, late_now, late_next,
-     ahead} <= (zero_low && zero_high) ? when_adjacent : when_far;
+     ahead, lost_now, lost_next} <= (zero_low && zero_high) ? when_adjacent : when_far;
 
     moved       <= !link_usable || (next_valid && later_epoch) || (quiet && previous_quiet);
     dropped     <= next_dropped;

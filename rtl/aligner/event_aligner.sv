@@ -13,6 +13,7 @@ module event_aligner (
     input  logic [15:0]        next_dropped,
     input  logic [15:0][10:0]  next_hits,
     input  logic [15:0]        next_truncated,
+    input  logic [15:0]        next_lost,
     output logic [15:0]        claim,
     input  logic [15:0]        link_idle,
     input  logic [15:0][15:0]  latency,
@@ -316,6 +317,7 @@ module event_aligner (
   logic [15:0]      ready_now,   ready_next;
   logic [15:0]      late_now,    late_next;
   logic [15:0]      ahead;
+  logic [15:0]      lost_now,    lost_next;
   logic [15:0]      moved;
   logic [15:0]      missing_now, missing_next;
   logic [15:0]      dropped;
@@ -333,6 +335,7 @@ module event_aligner (
         .next_id       (next_id[k]),
         .next_done     (next_done[k]),
         .next_dropped  (next_dropped[k]),
+        .next_lost     (next_lost[k]),
         .link_idle     (link_idle[k]),
         .link_usable   (link_usable[k]),
         .latency       (latency[k]),
@@ -365,6 +368,8 @@ module event_aligner (
         .late_now      (late_now[k]),
         .late_next     (late_next[k]),
         .ahead         (ahead[k]),
+        .lost_now      (lost_now[k]),
+        .lost_next     (lost_next[k]),
         .moved         (moved[k]),
         .missing_now   (missing_now[k]),
         .missing_next  (missing_next[k]),
@@ -612,7 +617,7 @@ module event_aligner (
       event_resync     <= resync_pending;
       event_incomplete <= advanced ? open_next : open_now;
       event_missing    <= advanced ? missing_next : missing_now;
-      event_dropped    <= ready_sel & dropped;
+      event_dropped    <= (ready_sel & dropped) | (advanced ? lost_next : lost_now);
       event_truncated  <= ready_sel & truncated;
       for (int p = 0; p < 4; p++)
         event_planes[p] <= |(ready_sel[4*p +: 4] & ~dropped[4*p +: 4]);

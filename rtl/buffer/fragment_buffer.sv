@@ -20,6 +20,7 @@ module fragment_buffer (
     output logic        end_ready,
     input  logic        end_dropped,
     input  logic        decoder_idle,
+    input  logic        lost,
 
     // offer and claim
     output logic        next_valid,
@@ -29,6 +30,7 @@ module fragment_buffer (
     output logic        next_dropped,
     output logic [10:0] next_hits,
     output logic        next_truncated,
+    output logic        next_lost,
     input  logic        claim,
     output logic        link_idle,
 
@@ -341,10 +343,6 @@ module fragment_buffer (
     assign claim_take   = claim && next_done;
     assign release_take = read_release && tail_ptr != claim_ptr;
 
-    // The link is idle only once every fragment it has taken is published
-    assign caught_up = !waiting && !land_final && !word_final;
-    assign link_idle = decoder_idle && !fragment_open && !head_valid && !closing && caught_up;
-
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             claim_ptr <= 4'd1;
@@ -359,6 +357,59 @@ module fragment_buffer (
             end
         end
     end
+
+    // -------------------------------------------------------------------------
+    // Lost fragments
+    // -------------------------------------------------------------------------
+
+    // A loss reported by the decoder hides fragments of unknown ID between
+    // the last header taken before it and the first one taken after it. The
+    // loss is counted in claims, so next_lost is raised once every fragment
+    // taken before the loss is claimed, and dropped with the claim of the
+    // first header after it. A header taken in the cycle of the loss counts
+    // as before it. A second loss before then moves only the end.
+    logic [7:0] unclaimed;
+    logic [7:0] unclaimed_now;
+    logic [7:0] loss_start;
+    logic [7:0] loss_end;
+    logic       loss_open;
+
+    assign unclaimed_now = unclaimed + {7'd0, head_take} - {7'd0, claim_take};
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            unclaimed  <= 8'd0;
+            loss_start <= 8'd0;
+            loss_end   <= 8'd0;
+            loss_open  <= 1'b0;
+        end else begin
+            unclaimed <= unclaimed_now;
+
+            if (lost) begin
+                loss_open <= 1'b1;
+                loss_end  <= unclaimed_now;
+                if (!loss_open)
+                    loss_start <= unclaimed_now;
+                else if (claim_take && loss_start != 8'd0)
+                    loss_start <= loss_start - 8'd1;
+            end else if (claim_take && loss_open) begin
+                if (loss_start != 8'd0)
+                    loss_start <= loss_start - 8'd1;
+                if (loss_end != 8'd0)
+                    loss_end <= loss_end - 8'd1;
+                else
+                    loss_open <= 1'b0;
+            end
+        end
+    end
+
+    assign next_lost = loss_open && loss_start == 8'd0;
+
+    // The link is idle only once every fragment it has taken is published,
+    // and not while a loss is open, because the lost fragments may belong
+    // to events that the idle rule would close.
+    assign caught_up = !waiting && !land_final && !word_final;
+    assign link_idle = decoder_idle && !fragment_open && !head_valid && !closing && caught_up && !loss_open;
 
     // =========================================================================
     // Hit store

@@ -48,6 +48,7 @@ module link_decoder (
   output logic        link_idle,
   output logic        drop_valid,
   output logic [3:0]  drop_cause,
+  output logic        lost,
   output logic [15:0] latency
 );
 
@@ -58,6 +59,7 @@ module link_decoder (
   localparam logic [7:0] K_COMMA = 8'hBC;
   localparam logic [7:0] K_SOF   = 8'hFB;
   localparam logic [7:0] K_EOF   = 8'hFD;
+  localparam logic [7:0] K_ERROR = 8'hFE;
 
   localparam logic [3:0] CAUSE_HEADER_CRC  = 4'd1;
   localparam logic [3:0] CAUSE_SOURCE      = 4'd2;
@@ -111,11 +113,12 @@ module link_decoder (
   // Character classes
   // ---------------------------------------------------------------------------
 
-  logic is_data, is_sof, is_eof, is_comma;
+  logic is_data, is_sof, is_eof, is_comma, is_error;
   assign is_data  = !char_k;
   assign is_sof   = char_k && char_data == K_SOF;
   assign is_eof   = char_k && char_data == K_EOF;
   assign is_comma = char_k && char_data == K_COMMA;
+  assign is_error = char_k && char_data == K_ERROR;
 
   logic sof_waiting;
   assign sof_waiting = reading && char_valid && is_sof;
@@ -379,6 +382,7 @@ module link_decoder (
 
         IDLE: begin
           if (taken && is_comma) comma_seen <= 1'b1;
+          if (taken && is_error) comma_seen <= 1'b0;
           if (taken && is_sof) begin
             comma_seen   <= 1'b0;
             header_count <= '0;
@@ -519,6 +523,21 @@ module link_decoder (
       if (delay_fill == 2'd2) byte_data <= delay_far;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Lost fragments
+  // ---------------------------------------------------------------------------
+
+  // An error marker can stand for characters lost to a full FIFO, whole
+  // fragments among them, and a header that cannot be read hides its ID.
+  // Either is reported, so that the events up to the next published header
+  // are flagged on this link.
+  logic header_unreadable;
+  assign header_unreadable = (state == HEADER && !flush && !sof_waiting && taken && char_k)
+                             || (state == EPOCH && crc8 != 8'h0);
+
+  always_ff @(posedge clk_core)
+    lost <= rst_core_n && link_trained && ((taken && is_error) || header_unreadable);
 
   // ---------------------------------------------------------------------------
   // Link latency

@@ -120,6 +120,7 @@ module hub_core (
     logic [15:0]        decoder_idle;
 
     logic [15:0]        next_valid, next_previous, next_done, next_dropped, next_truncated;
+    logic [15:0]        lost, next_lost;
     logic [15:0][39:0]  next_id;
     logic [15:0][10:0]  next_hits;
     logic [15:0]        claim;
@@ -167,6 +168,7 @@ module hub_core (
             .link_idle         (decoder_idle[link]),
             .drop_valid        (drop_valid[link]),
             .drop_cause        (drop_cause[link]),
+            .lost              (lost[link]),
             .latency           (link_latency[link])
         );
 
@@ -186,6 +188,7 @@ module hub_core (
             .end_ready      (end_ready[link]),
             .end_dropped    (end_dropped[link]),
             .decoder_idle   (decoder_idle[link]),
+            .lost           (lost[link]),
             .next_valid     (next_valid[link]),
             .next_id        (next_id[link]),
             .next_previous  (next_previous[link]),
@@ -193,6 +196,7 @@ module hub_core (
             .next_dropped   (next_dropped[link]),
             .next_hits      (next_hits[link]),
             .next_truncated (next_truncated[link]),
+            .next_lost      (next_lost[link]),
             .claim          (claim[link]),
             .link_idle      (link_idle[link]),
             .forward_start  (forward_start[link]),
@@ -253,6 +257,7 @@ module hub_core (
         .next_dropped      (next_dropped),
         .next_hits         (next_hits),
         .next_truncated    (next_truncated),
+        .next_lost         (next_lost),
         .claim             (claim),
         .link_idle         (aligner_idle),
         .latency           (link_latency),

@@ -234,6 +234,7 @@ private:
     void phase_idle_link();
     void phase_window();
     void phase_missing_link();
+    void phase_lost_link();
     void phase_rates();
     void phase_timing_loss();
     void event_id_reset(bool previous_open);
@@ -293,6 +294,13 @@ private:
     long resync_events_ = 0;
     long dropped_events_ = 0;
     long missing_events_ = 0;
+
+    // loss reported by one link's buffer, and the cycles it was driven
+    uint16_t lost_mask_ = 0;
+    uint16_t lost_link_ = 0;
+    uint64_t lost_from_ = kOpen;
+    uint64_t lost_to_ = kOpen;
+    long lost_events_ = 0;
     long previous_events_ = 0;
     long previous_headers_ = 0;
     long lagging_built_ = 0;
@@ -537,6 +545,7 @@ void Bench::drive()
     top.next_done = done;
     top.next_dropped = dropped;
     top.next_truncated = truncated;
+    top.next_lost = lost_mask_;
     top.link_idle = idle;
     top.link_usable = usable;
     top.time_current = make_id(epoch_, uint64_t(time_current()));
@@ -772,8 +781,22 @@ void Bench::check_event(uint64_t id, Expected& event, const Descriptor& descript
             planes |= uint8_t(1u << p);
     checks.expect(descriptor.planes == planes, "event_planes", "event %010llx planes %x, expected %x", shown,
                   descriptor.planes, planes);
-    checks.expect(descriptor.dropped == event.claimed_dropped, "event_dropped",
-                  "event %010llx dropped %04x, expected %04x", shown, descriptor.dropped, event.claimed_dropped);
+    // A link with a loss open is flagged dropped in every event it offers no
+    // fragment for. The flag is registered twice on its way, so an event
+    // taken within three cycles of a change can have it either way.
+    uint16_t must = 0, may = 0;
+    if (lost_link_ && lost_from_ != kOpen) {
+        if (now_ >= lost_from_ + 3 && now_ <= lost_to_)
+            must = lost_link_ & uint16_t(~event.claimed);
+        if (now_ >= lost_from_ && (lost_to_ == kOpen || now_ <= lost_to_ + 3))
+            may = lost_link_;
+    }
+    checks.expect((descriptor.dropped & uint16_t(~may)) == (event.claimed_dropped & uint16_t(~may)) &&
+                      (descriptor.dropped & must) == must,
+                  "event_dropped", "event %010llx dropped %04x, expected %04x, lost link %04x%s", shown,
+                  descriptor.dropped, uint16_t(event.claimed_dropped | must), lost_link_,
+                  may & uint16_t(~must) ? " either way" : "");
+    lost_events_ += must != 0 && (descriptor.dropped & must) == must;
     checks.expect(descriptor.source == (marks_.count(id) != 0), "event_source", "event %010llx source %d",
                   shown, descriptor.source);
     // the first event follows the first event-ID reset
@@ -1148,6 +1171,26 @@ void Bench::phase_missing_link()
     run_crossings(1000);
 }
 
+void Bench::phase_lost_link()
+{
+    // a silent link whose buffer reports a loss for 2,000 crossings
+    announce("lost link");
+    event_ready_rate_ = 1.0;
+    work_ready_rate_ = 1.0;
+    const unsigned lost = 9;
+    links_[lost].silent = true;
+    run_crossings(400);
+    lost_link_ = uint16_t(1u << lost);
+    lost_mask_ = lost_link_;
+    lost_from_ = now_;
+    run_crossings(2000);
+    lost_mask_ = 0;
+    lost_to_ = now_;
+    run_crossings(100);
+    links_[lost].silent = false;
+    run_crossings(1000);
+}
+
 void Bench::phase_rates()
 {
     // dense and sparse blocks published at once on every link
@@ -1303,6 +1346,7 @@ void Bench::report()
     checks.expect(uint64_t(top_->count_late) == uint64_t(late_claims_), "count_late",
                   "count_late %u, late fragments claimed %ld", top_->count_late, late_claims_);
     checks.expect(descriptors_ > 10000, "coverage", "only %ld events", descriptors_);
+    checks.expect(lost_events_ > 100, "coverage", "only %ld events flagged for a lost link", lost_events_);
     checks.expect(calibration_events_ > 0 && dropped_events_ > 0 && missing_events_ > 0, "coverage",
                   "calibration %ld, dropped %ld, missing %ld events", calibration_events_, dropped_events_,
                   missing_events_);
@@ -1369,6 +1413,7 @@ void Bench::run()
     phase_random(30000);
     phase_rates();
     phase_timing_loss();
+    phase_lost_link();
 
     // drain everything
     for (Link& link : links_)

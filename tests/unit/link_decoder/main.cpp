@@ -219,6 +219,7 @@ public:
     }
 
     size_t flushes = 0;
+    size_t losses = 0;
     size_t fragments_compared = 0;
     size_t previous_compared = 0;
     size_t hits_compared = 0;
@@ -267,6 +268,19 @@ private:
         end_stalled_ = t.end_valid && !t.end_ready;
         end_held_dropped_ = t.end_dropped;
         end_held_cause_ = t.end_cause;
+
+        // A loss is reported a cycle after an error marker is taken or a
+        // header fails as unreadable (drop cause 1), while the link is trained.
+        const bool header_lost = t.drop_valid && t.drop_cause == 1;
+        const bool want_lost = trained_before_ && (marker_taken_ || header_lost);
+        if (t.lost || want_lost)
+            check_keyed(t.lost == want_lost, 0x100 + (t.lost ? 2u : 0u) + (want_lost ? 1u : 0u),
+                        "cycle %llu: lost %u, expected %u (marker %s, header cause 1 %s)",
+                        static_cast<unsigned long long>(cycles_), t.lost, want_lost ? 1u : 0u,
+                        marker_taken_ ? "taken" : "not taken", header_lost ? "reported" : "not reported");
+        losses += t.lost;
+        marker_taken_ = t.char_valid && t.char_ready && t.char_k && t.char_data == kError;
+        trained_before_ = t.link_trained;
 
         // character pop
         if (t.char_valid && t.char_ready) {
@@ -546,6 +560,8 @@ private:
     Rng rng_{77};
     uint64_t cycles_ = 0;
     unsigned quiet_ = 0;
+    bool marker_taken_ = false;
+    bool trained_before_ = false;
 
     std::deque<Char> source_;
     std::deque<Char> fifo_;
@@ -1243,6 +1259,30 @@ void run_directed(Bench& bench, Rng& rng, size_t batch)
     causes.insert(causes.end(), next.begin(), next.end());
     send_and_compare(bench, causes, batch + 4, "causes");
 
+    // Error marker between fragments. The link must not be idle from the
+    // marker until a comma follows it, and the marker is reported once.
+    stream = clean_fragment(rng, header(id), {30, 31}, "before a lone marker");
+    stream.push_back({comma_character(), 0});
+    send_and_compare(bench, stream, batch + 8, "before a lone marker");
+    const size_t losses_before = bench.losses;
+    bench.arrival_percent = 101;
+    bench.source().push_back({error_character(), 0});
+    bench.cycle();
+    unsigned marker_idle = 0;
+    for (int i = 0; i < 200; ++i) {
+        marker_idle += bench.top().link_idle;
+        bench.cycle();
+    }
+    check(marker_idle == 0, "lone marker: link_idle high for %u cycles before a comma followed the marker",
+          marker_idle);
+    check(bench.losses - losses_before == 1, "lone marker: %zu losses reported, expected 1",
+          bench.losses - losses_before);
+    stream = clean_fragment(rng, header(id), {32}, "after a lone marker");
+    send_and_compare(bench, stream, batch + 9, "after a lone marker");
+    for (int i = 0; i < 24; ++i)
+        bench.cycle();
+    check(bench.top().link_idle, "lone marker: link_idle low 24 cycles after the comma that followed");
+
     // Back-to-back fragments with the FIFO empty between them
     bench.arrival_percent = 101;
     bench.head_percent = bench.hit_percent = bench.end_percent = 100;
@@ -1354,9 +1394,10 @@ int main(int argc, char** argv)
     }
 
     std::printf("%zu published fragments compared (%zu of the previous epoch), %zu hits, %zu published drops "
-                "(%zu behind the window), %zu drops before publication\n",
+                "(%zu behind the window), %zu drops before publication, %zu losses reported\n",
                 bench.fragments_compared, bench.previous_compared, bench.hits_compared, bench.published_drops,
-                bench.stale_expected, bench.silent_drops);
+                bench.stale_expected, bench.silent_drops, bench.losses);
+    check(bench.losses > 0, "no loss was reported");
     std::printf("published drop causes:");
     for (unsigned c = 1; c < 16; ++c)
         if (bench.causes_seen[c])

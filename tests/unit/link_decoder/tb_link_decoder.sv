@@ -42,6 +42,7 @@ module tb_link_decoder (
     output logic        link_idle,
     output logic        drop_valid,
     output logic [3:0]  drop_cause,
+    output logic        lost,
     output logic [15:0] latency
 );
 
