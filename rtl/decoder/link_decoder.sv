@@ -528,16 +528,18 @@ module link_decoder (
   // Lost fragments
   // ---------------------------------------------------------------------------
 
-  // An error marker can stand for characters lost to a full FIFO, whole
-  // fragments among them, and a header that cannot be read hides its ID.
-  // Either is reported, so that the events up to the next published header
-  // are flagged on this link.
+  // An error marker between fragments can stand for a lost SOF or for
+  // whole fragments lost to a full FIFO, and a header that cannot be read
+  // hides its ID. Either is reported, so that the events up to the next
+  // published header are flagged on this link. A marker inside a published
+  // fragment is not reported, because a code error there loses nothing else
+  // and the FIFO writes the same marker for both.
   logic header_unreadable;
   assign header_unreadable = (state == HEADER && !flush && !sof_waiting && taken && char_k)
                              || (state == EPOCH && crc8 != 8'h0);
 
   always_ff @(posedge clk_core)
-    lost <= rst_core_n && link_trained && ((taken && is_error) || header_unreadable);
+    lost <= rst_core_n && link_trained && ((state == IDLE && taken && is_error) || header_unreadable);
 
   // ---------------------------------------------------------------------------
   // Link latency

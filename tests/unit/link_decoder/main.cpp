@@ -269,15 +269,15 @@ private:
         end_held_dropped_ = t.end_dropped;
         end_held_cause_ = t.end_cause;
 
-        // A loss is reported a cycle after an error marker is taken or a
-        // header fails as unreadable (drop cause 1), while the link is trained.
+        // A loss is reported a cycle after a cause-1 drop, and otherwise
+        // only a cycle after an error marker, while the link is trained.
         const bool header_lost = t.drop_valid && t.drop_cause == 1;
-        const bool want_lost = trained_before_ && (marker_taken_ || header_lost);
-        if (t.lost || want_lost)
-            check_keyed(t.lost == want_lost, 0x100 + (t.lost ? 2u : 0u) + (want_lost ? 1u : 0u),
-                        "cycle %llu: lost %u, expected %u (marker %s, header cause 1 %s)",
-                        static_cast<unsigned long long>(cycles_), t.lost, want_lost ? 1u : 0u,
-                        marker_taken_ ? "taken" : "not taken", header_lost ? "reported" : "not reported");
+        if (t.lost)
+            check(trained_before_ && (marker_taken_ || header_lost),
+                  "cycle %llu: loss reported without an error marker or a cause-1 drop",
+                  static_cast<unsigned long long>(cycles_));
+        if (header_lost && trained_before_)
+            check(t.lost, "cycle %llu: cause-1 drop without a loss", static_cast<unsigned long long>(cycles_));
         losses += t.lost;
         marker_taken_ = t.char_valid && t.char_ready && t.char_k && t.char_data == kError;
         trained_before_ = t.link_trained;
@@ -1257,7 +1257,10 @@ void run_directed(Bench& bench, Rng& rng, size_t batch)
     causes.insert(causes.end(), next.begin(), next.end());
     next = clean_fragment(rng, header(id), {3, 4, 5}, "clean after the causes");
     causes.insert(causes.end(), next.begin(), next.end());
+    const size_t losses_causes = bench.losses;
     send_and_compare(bench, causes, batch + 4, "causes");
+    check(bench.losses == losses_causes, "causes: %zu losses reported for markers inside published fragments",
+          bench.losses - losses_causes);
 
     // Error marker between fragments. The link must not be idle from the
     // marker until a comma follows it, and the marker is reported once.
