@@ -97,6 +97,17 @@ tied low it failed 970 checks::
    FAIL: no loss was reported
    3845096 passed, 970 failed
 
+The ``plane_path`` testbench drives a loss into each buffer at random, one
+in 3,000 cycles, and follows it in headers taken and claims made. It
+requires ``next_lost`` high exactly from the claim of the last header taken
+before the first open loss to the claim of the first header taken after the
+latest one, and the link never idle while a loss is open. With
+``next_lost`` tied low it failed 9,202,295 cycle checks, and with the old
+idle term 2,486,107::
+
+   FAIL: region 0 next_lost 0, expected 1 after 77 headers and 77 claims
+   FAIL: region 0 idle with a loss open
+
 The ``event_aligner`` testbench adds a phase after the timing-loss phase in
 which link 9 is silent and reports a loss for 2,000 crossings, and requires
 its dropped flag in every event taken from three cycles after the loss is
@@ -200,7 +211,7 @@ The runs on this change are listed below.
    Run                                     Result
    ======================================  ===========================================
    ``make lint``                           clean
-   unit testbenches, ``--jobs 1``          13,760,458 checks pass, 23 fail in the
+   unit testbenches, ``--jobs 2``          13,760,459 checks pass, 23 fail in the
                                            listed misses (event_aligner 22,
                                            timing_input 1)
    ``make reset-check``                    18,396 passed, 0 failed

@@ -219,6 +219,7 @@ public:
 
     Pacing pacing{"", 100, 100, 100, 100, 100, 0};
     uint64_t hits_sent = 0;
+    uint64_t losses_open = 0;
     uint64_t words_checked = 0;
     uint64_t rate_checks = 0;
 
@@ -318,6 +319,8 @@ public:
         work_offered_ = false;
         expected_.clear();
         stalled_ = false;
+        for (Loss& loss : losses_)
+            loss = Loss{};
 
         top_->rst_core_n = 0;
         drive();
@@ -394,6 +397,7 @@ private:
     {
         if (!top_->rst_core_n)
             return;
+        observe_losses();
         observe_decoders();
         observe_offers();
         observe_work();
@@ -428,6 +432,38 @@ private:
                 driver.queue.pop_front();
                 driver.phase = Driver::Phase::head;
             }
+        }
+    }
+
+    // A loss is counted in headers taken and claims made. next_lost is high
+    // from the claim of the last header taken before the first open loss
+    // until the claim of the first header taken after the latest one, and
+    // the link is never idle while a loss is open.
+    void observe_losses()
+    {
+        Vtb_plane_path& t = *top_;
+        for (unsigned region = 0; region < kRegions; ++region) {
+            Loss& loss = losses_[region];
+            watch(bit(t.next_lost, region) == loss.flagged, "region %u next_lost %u, expected %u after %llu headers and %llu claims",
+                  region, bit(t.next_lost, region), loss.flagged, static_cast<unsigned long long>(loss.heads),
+                  static_cast<unsigned long long>(loss.claims));
+            if (loss.open)
+                watch(!bit(t.link_idle, region), "region %u idle with a loss open", region);
+
+            loss.heads += bit(t.head_valid, region) && bit(t.head_ready, region);
+            if (bit(t.lost, region)) {
+                if (!loss.open)
+                    loss.start = loss.heads;
+                loss.end = loss.heads;
+                loss.open = true;
+            }
+            if (bit(t.claim, region) && bit(t.next_done, region)) {
+                ++loss.claims;
+                if (loss.open && loss.claims > loss.end && !bit(t.lost, region))
+                    loss.open = false;
+            }
+            loss.flagged = loss.open && loss.claims >= loss.start;
+            losses_open += loss.flagged;
         }
     }
 
@@ -765,6 +801,10 @@ private:
     {
         drive_decoders();
         drive_claims();
+        top_->lost = 0;
+        for (unsigned region = 0; region < kRegions; ++region)
+            if (top_->rst_core_n && rng_.below(3000) == 0)
+                set_field(top_->lost, region, 1, 1);
         drive_work();
         top_->lane_ready = rng_.below(100) < pacing.ready;
         top_->eval();
@@ -878,6 +918,16 @@ private:
         size_t position = 0;
         uint64_t open = 0;  // cycles with ready high
     };
+
+    struct Loss {
+        bool open = false;
+        bool flagged = false;
+        uint64_t heads = 0;
+        uint64_t claims = 0;
+        uint64_t start = 0;
+        uint64_t end = 0;
+    };
+    std::array<Loss, 4> losses_;
 
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vtb_plane_path> top_;
@@ -1542,9 +1592,10 @@ int main(int argc, char** argv)
         std::printf("%u groups timed out, the path was reset after each\n", timeouts);
 
     check(bench.rate_checks > 0, "no read port rate was measured");
-    std::printf("%llu hits sent, %llu lane words checked, %llu port rates measured\n",
+    check(bench.losses_open > 0, "next_lost was never expected high");
+    std::printf("%llu hits sent, %llu lane words checked, %llu port rates measured, %llu cycles with next_lost expected\n",
                 static_cast<unsigned long long>(bench.hits_sent), static_cast<unsigned long long>(bench.words_checked),
-                static_cast<unsigned long long>(bench.rate_checks));
+                static_cast<unsigned long long>(bench.rate_checks), static_cast<unsigned long long>(bench.losses_open));
     std::printf("%ld passed, %ld failed\n", passed, failed);
     return failed ? 1 : 0;
 }

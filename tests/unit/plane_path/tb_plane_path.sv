@@ -23,6 +23,7 @@ module tb_plane_path (
     output logic [3:0]        end_ready,
     input  logic [3:0]        end_dropped,
     input  logic [3:0]        decoder_idle,
+    input  logic [3:0]        lost,
 
     // -------------------------------------------------------------------------
     // Offer and claim, work items
@@ -35,6 +36,7 @@ module tb_plane_path (
     output logic [3:0]        next_dropped,
     output logic [3:0][10:0]  next_hits,
     output logic [3:0]        next_truncated,
+    output logic [3:0]        next_lost,
     input  logic [3:0]        claim,
     output logic [3:0]        link_idle,
 
@@ -93,7 +95,7 @@ module tb_plane_path (
             .end_ready      (end_ready[region]),
             .end_dropped    (end_dropped[region]),
             .decoder_idle   (decoder_idle[region]),
-            .lost           (1'b0),
+            .lost           (lost[region]),
             .next_valid     (next_valid[region]),
             .next_id        (next_id[region]),
             .next_previous  (next_previous[region]),
@@ -101,7 +103,7 @@ module tb_plane_path (
             .next_dropped   (next_dropped[region]),
             .next_hits      (next_hits[region]),
             .next_truncated (next_truncated[region]),
-            .next_lost      (),
+            .next_lost      (next_lost[region]),
             .claim          (claim[region]),
             .link_idle      (link_idle[region]),
             .forward_start  (forward_start[region]),
