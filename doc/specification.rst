@@ -128,6 +128,15 @@ holds. A dropped fragment never closes an event.
    9     too many hits       more than 1,024 hits decoded
    ====  ==================  ====================================================
 
+An error marker taken between fragments, or a header dropped with cause 1,
+opens a loss on its link. Every event from the last header published before
+the loss to the first published after it, for which the link offers no
+fragment, carries the link in its dropped field, because such an event may
+have lost a fragment on that link. The link is not idle while the loss is
+open. A marker inside a fragment that stands for whole fragments lost after
+it is not seen as such, because the link receiver writes the same K30.7
+marker for a code error and for a character lost to a full FIFO.
+
 When several causes hold, the first in this order is reported: header CRC,
 source, epoch, window, code error, cut off, payload CRC, tree length, too
 many hits. A code error or a cut voids the CRC check, so a lost byte reports
@@ -246,7 +255,8 @@ significant byte first.
    47:44   planes       plane mask, bit ``p`` set when plane ``p`` has hits
    43      incomplete   event closed incomplete
    42      link         a link was missing or untrained
-   41      dropped      a fragment of this event was dropped
+   41      dropped      a fragment of this event was dropped, or may have been
+                        lost (link word bits 31:16)
    40      store        an uncorrectable store error in this record
    39:0    event ID     extended event ID (Section 8.1)
    ======  ===========  =======================================================
@@ -261,7 +271,9 @@ concerned.
    ======  ====================================================
    63:48   links that had not closed the event (incomplete)
    47:32   links missing or untrained when the event closed
-   31:16   links whose fragment for this event was dropped
+   31:16   links whose fragment for this event was dropped, or
+           that lost a header or characters between the
+           fragments around this event
    15:0    links whose fragment had its truncated bit set
    ======  ====================================================
 
@@ -953,6 +965,8 @@ included, ends with ``end_dropped``.
    end_ready       in   1
    end_dropped     out  1      fragment failed a check after its header
    end_cause       out  4      drop cause code of Section 2.3
+   lost            out  1      pulse, an error marker taken between
+                               fragments or a header dropped with cause 1
    ==============  ===  =====  ==============================================
 
 13.3 Fragment Buffer to Aligner and Plane Lane
@@ -981,9 +995,12 @@ taken up in the buffer rather than in the link FIFO.
    next_dropped    out  1
    next_hits       out  11     hit count
    next_truncated  out  1
+   next_lost       out  1      a loss lies between the last fragment taken
+                               and the next header published
    claim           in   1      pulse, the walk takes the published fragment
-   link_idle       out  1      FIFO empty, no fragment in progress and a
-                               comma seen after the last EOF
+   link_idle       out  1      FIFO empty, no fragment in progress, a
+                               comma seen after the last EOF and no loss
+                               open
    ==============  ===  =====  ==============================================
 
 A start pulse on a read port starts that port on the next claimed fragment
