@@ -56,7 +56,7 @@ redone when the content of its inputs changes.
 
 Each figure names the run that made it. The pin, unit, testbench, power-up,
 reset-check, planted-bug and pack figures below were measured on commit
-83fd874, where `make test` passed on a clean clone in 7 minutes 48 seconds
+ac6504e, where `make test` passed on a clean clone in 7 minutes 41 seconds
 with the listed misses below. The out-of-context and model figures come
 from the run records under `runs/`, made on the unit versions those records
 describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
@@ -78,22 +78,22 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 | Encoder out of context | 119 to 130 MHz on seeds 1 to 3 | `runs/encoder/area.rst` |
 | Control unit and core register slave | 106.10 to 111.72 MHz clk_ctrl (83), 109.21 and 112.30 MHz clk_core (107) | `runs/control/small_faults.rst` |
 | Timing loss to local clock | about 650 ns worst case (1 us allowed) | `runs/timing/timing.rst` |
-| Unit testbenches | 11 testbenches, 13,745,892 checks pass, 21 checks in 2 listed misses | `make unit` |
+| Unit testbenches | 11 testbenches, 13,760,467 checks pass, 23 checks in 2 listed misses | `make unit` |
 | Reference traffic at 80% load | 10 ms, all 160,185 records bit for bit | `make tb-long` on commit 820c05e, `runs/tb/long_runs.rst` |
 | Top-level testbench | 31 of 31 CI scenarios pass (177 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
 | Power-up from the pins | register open answered 51.6 us after power-up in Icarus, 2,175 clock model checks pass | `make powerup`, `runs/timing/simulation_models.rst` |
-| Registers loaded under a reset | 18,396 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
-| Documents | 39 of 39 parse without a warning | `make doc-check` |
+| Registers loaded under a reset | 18,404 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
+| Documents | 40 of 40 parse without a warning | `make doc-check` |
 | Planted bugs | 6 of 6 caught | `make mutants`, `doc/verification.rst` |
-| Fit on the device | 73,487 of 83,640 LUT slots (88%), 50,647 flip-flops, 167 of 208 DP16KD | `make pack` |
-| CI time | 7 minutes 48 seconds on a clean clone | `.ci/run` |
+| Fit on the device | 74,824 of 83,640 LUT slots (89.5%), 51,116 flip-flops, 167 of 208 DP16KD | `make pack` |
+| CI time | 7 minutes 41 seconds on a clean clone | `.ci/run` |
 
 ### Open
 
 The design does not meet its clocks on the full device: the first routed
 placement (run 6, commit 3150583) reached 72.95 MHz on clk_core (80),
 119.79 MHz on clk_link (160) and 114.60 MHz on clk_eth (125), with no hold
-violation reported. The design is 65,274 LUTs (LUT4 plus two per CCU2C)
+violation reported. The design is 66,419 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
 coverage is 87% against the 90% a release needs, full load for 1 ms and the
@@ -120,9 +120,9 @@ timing budgets do not close from what is known. All are in the known issues belo
   with the link FIFO head stage 192.79 and 197.71 MHz on clk_link against
   213 (`runs/pnr/full_place_route.rst`, Section 6).
 - **The whole design is over its LUT and block RAM budgets.** Synthesis of
-  commit 83fd874 gives 54,442 LUT4 and 5,416 CCU2C (65,274 LUTs counting two
+  commit ac6504e gives 55,203 LUT4 and 5,608 CCU2C (66,419 LUTs counting two
   per carry cell) against the 52,800 of the requirements, and 167 DP16KD
-  against 144; it packs into 73,487 of the device's 83,640 LUT slots. Every
+  against 144; it packs into 74,824 of the device's 83,640 LUT slots (89.5%). Every
   unit above its share grew again with the mends of this round: the packer
   to 3,071 LUTs (share 2,500), the plane lane to 2,467 (aligner share), the
   aligner to 3,214 after the late-realignment flags (+723).
@@ -175,7 +175,7 @@ timing budgets do not close from what is known. All are in the known issues belo
   fragments was claimed has no plane and no dropped fragment, which the
   reference model's parser refuses. A link that realigns late is flagged
   missing also in events where it had no hits.
-- **The aligner testbench has 20 failed checks** (a fragment cut by a timing
+- **The aligner testbench has 22 failed checks** (a fragment cut by a timing
   loss that finishes after its event was closed is released as late, while
   the testbench expects it inside the event) and the timing input testbench
   one; both are listed misses.
@@ -200,9 +200,13 @@ timing budgets do not close from what is known. All are in the known issues belo
   at 80% load passed for 10 ms with all 160,185 records bit for bit, but 1 ms
   at full load lost 267 of 17,127 events with 1,377 records differing, and
   10 ms of the dense profile at 80% load gave 8,733 of 8,889 records short of
-  one link's hits, flagged dropped. Both follow the plane lane's rate. Some
-  full-load records are short of a plane's hits without a flag; this was
-  not traced.
+  one link's hits, flagged dropped. Both follow the plane lane's rate: the
+  decoders stall behind full fragment buffers and the link FIFOs overflow.
+  A loss between fragments is now flagged in the events around it
+  (`runs/tb/full_load_flags.rst`): of 1,476 short records at full load, 4
+  carry no flag (505 before), because a K30.7 marker inside a fragment cannot
+  be told from a code error, and 2,030 records flag a link that lost nothing
+  in them. An event whose only fragments were lost has no record.
 - **Smaller weaknesses**: the MAC leaves at least 28 byte times between
   frames, about 1% of the port at 1,472-byte MEPs; the ECP5 input delay step
   (25 ps) and the PLL phase convention are assumed; the CI scenarios start
