@@ -276,6 +276,44 @@ whole-design synthesis, pack or placement, no ``make powerup`` and no
 top-level testbench run was made on these changes, and the Section 6.2
 plane copy was not run in the top-level testbench.
 
+7 Run 7, Commit a7bf67f on Four Seeds
+=====================================
+
+Run 7 is commit a7bf67f (the link FIFO head stage, all the fixes of the
+credit, MAC and timing-loss faults), synthesized once and placed with
+``make pnr-seeds`` on seeds 1 to 4 side by side beside other work. It packs
+into 73,487 of 83,640 LUT slots (88%). Seed 3 stopped at start because four
+sub-makes wrote the synthesis stamp at once (since mended) and was started
+again by hand. Seed 2 placed and routed (``Router1 time 1524.80s``). The
+other seeds were still routing in congested regions when this record was
+written, and seed 4, with 234,000 arcs left after about 75 minutes of
+routing and little progress, was stopped to free its core.
+
+.. table:: Run 7 clocks, seed 2 routed, seeds 1 and 4 after placement
+
+   ==============================  ========  ============  ===========  ===========
+   Clock                           Required  Seed 2        Seed 1       Seed 4
+                                             routed        estimate     estimate
+   ==============================  ========  ============  ===========  ===========
+   clk_core                        80 MHz    81.22 MHz     57.04 MHz    59.72 MHz
+   clk_link                        160 MHz   122.09 MHz    78.61 MHz    70.80 MHz
+   clk_eth                         125 MHz   142.57 MHz    98.16 MHz    87.57 MHz
+   clk_ctrl                        62.5 MHz  107.49 MHz    51.99 MHz    51.33 MHz
+   clk_bx                          40 MHz    143.16 MHz
+   core switch, local and timing   80 MHz    142.94,       105.73 MHz   63.87 MHz
+                                             141.72 MHz    (local)      (local)
+   rgmii_rxc[0] to [3]             125 MHz   262 to 316
+   ==============================  ========  ============  ===========  ===========
+
+On seed 2 every clock but clk_link met, and no hold violation was
+reported; ``scripts/pnr_verdict.py`` still failed it on clk_link. The link
+FIFO head stage removed the clk_core path of run 6: the worst clk_core path
+is now inside the plane 3 labeller (12.31 ns, 10.19 ns of it routing), and
+the worst clk_eth path runs from the Ethernet register slave's address
+register to port 0's host-known logic (7.02 ns). clk_link failed on the link
+reset, as in run 6 (Section 8). ``placement_run7_seed2.png`` shows the cells
+per tile of seed 2.
+
 8 Per-Plane Link Reset
 ======================
 

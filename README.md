@@ -90,10 +90,10 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 
 ### Open
 
-The design does not meet its clocks on the full device: the first routed
-placement (run 6, commit 3150583) reached 72.95 MHz on clk_core (80),
-119.79 MHz on clk_link (160) and 114.60 MHz on clk_eth (125), with no hold
-violation reported. The design is 66,419 LUTs (LUT4 plus two per CCU2C)
+The design does not yet meet every clock on the full device: the routed
+placement of run 7 (commit a7bf67f, seed 2) met clk_core at 81.22 MHz and
+clk_eth at 142.57 MHz but reached 119 to 122 MHz on clk_link against 160,
+with no hold violation reported, and no second seed has finished routing. The design is 66,419 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
 coverage is 87% against the 90% a release needs, full load for 1 ms and the
@@ -102,18 +102,20 @@ timing budgets do not close from what is known. All are in the known issues belo
 
 ## Known issues
 
-- **The whole design misses three clocks on the device.** Run 6 (commit
-  3150583, seed 1, static placer) placed in about 14 minutes and routed in
-  51: clk_core 72.95 MHz (80 required), clk_link 119.79 MHz (160) and
-  clk_eth 114.60 MHz (125); every other clock met, and no hold violation was
-  reported (`runs/pnr/full_place_route.rst`, Section 5). The worst paths were
-  a link FIFO's unregistered block RAM output into a decoder (13.70 ns),
-  `rst_link_n` crossing the die as a logic signal (8.35 ns) and a MAC framer
-  spread over 40 columns (8.73 ns). The link FIFO now presents its head from
-  a flip-flop stage; a per-plane copy of the link reset met its target out
-  of context but made the plane receiver testbench lose training on one
-  link, so it is held back (Section 6 of that record). Seeds 2 to 4 of
-  commit a7bf67f are in that record once they finish.
+- **The whole design misses clk_link on the device.** Run 7 (commit
+  a7bf67f, seed 2, static placer) met every clock but clk_link: clk_core
+  81.22 MHz (80 required), clk_eth 142.57 MHz (125), clk_link 122.09 MHz
+  (160), with no hold violation reported (`runs/pnr/full_place_route.rst`,
+  Section 7). Seeds 1 and 3 had not finished routing in congested regions
+  when the record was written, and seed 4 was stopped after about 75 minutes
+  of routing, so the release rule (the committed seed and one other) is not
+  met. The clk_link path is the link reset crossing the die from one
+  flip-flop into the receivers; each plane now takes its own copy of that
+  reset (Section 8), which has not yet been through a whole-design
+  placement. Run 6 (commit 3150583) had missed clk_core (72.95 MHz) on the
+  link FIFO's unregistered block RAM output, which now goes through a
+  flip-flop head stage. At 89.5% LUT fill, routing a seed takes 25 to over 75
+  minutes.
 - **Units below their out-of-context margin.** The Ethernet port reaches
   156.54 to 165.40 MHz on clk_eth against 167 (`runs/common/reset_loads.rst`,
   Section 4; 154.56 to 176.96 before the reset mend), and the plane receiver
