@@ -284,29 +284,33 @@ credit, MAC and timing-loss faults), synthesized once and placed with
 ``make pnr-seeds`` on seeds 1 to 4 side by side beside other work. It packs
 into 73,487 of 83,640 LUT slots (88%). Seed 3 stopped at start because four
 sub-makes wrote the synthesis stamp at once (since mended) and was started
-again by hand. Seed 2 placed and routed (``Router1 time 1524.80s``). The
-other seeds were still routing in congested regions when this record was
-written, and seed 4, with 234,000 arcs left after about 75 minutes of
-routing and little progress, was stopped to free its core.
+again by hand. Seed 2 routed in 25 minutes (``Router1 time 1524.80s``) and
+seed 1 in 76 (``Router1 time 4548.17s``). Seed 3 was still routing in
+congested regions when this record was written, and seed 4, with 234,000
+arcs left after about 75 minutes of routing and little progress, was
+stopped to free its core.
 
-.. table:: Run 7 clocks, seed 2 routed, seeds 1 and 4 after placement
+.. table:: Run 7 clocks, seeds 1 and 2 routed, seed 4 after placement
 
-   ==============================  ========  ============  ===========  ===========
-   Clock                           Required  Seed 2        Seed 1       Seed 4
-                                             routed        estimate     estimate
-   ==============================  ========  ============  ===========  ===========
-   clk_core                        80 MHz    81.22 MHz     57.04 MHz    59.72 MHz
-   clk_link                        160 MHz   122.09 MHz    78.61 MHz    70.80 MHz
-   clk_eth                         125 MHz   142.57 MHz    98.16 MHz    87.57 MHz
-   clk_ctrl                        62.5 MHz  107.49 MHz    51.99 MHz    51.33 MHz
-   clk_bx                          40 MHz    143.16 MHz
-   core switch, local and timing   80 MHz    142.94,       105.73 MHz   63.87 MHz
-                                             141.72 MHz    (local)      (local)
-   rgmii_rxc[0] to [3]             125 MHz   262 to 316
-   ==============================  ========  ============  ===========  ===========
+   ==============================  ========  ============  ============  ===========
+   Clock                           Required  Seed 2        Seed 1        Seed 4
+                                             routed        routed        estimate
+   ==============================  ========  ============  ============  ===========
+   clk_core                        80 MHz    81.22 MHz     80.79 MHz     59.72 MHz
+   clk_link                        160 MHz   122.09 MHz    118.09 MHz    70.80 MHz
+   clk_eth                         125 MHz   142.57 MHz    123.11 MHz    87.57 MHz
+   clk_ctrl                        62.5 MHz  107.49 MHz    67.51 MHz     51.33 MHz
+   clk_bx                          40 MHz    143.16 MHz    148.08 MHz
+   core switch, local and timing   80 MHz    142.94,       144.76,       63.87 MHz
+                                             141.72 MHz    114.16 MHz    (local)
+   rgmii_rxc[0] to [3]             125 MHz   262 to 316    233 to 313
+   ==============================  ========  ============  ============  ===========
 
-On seed 2 every clock but clk_link met, and no hold violation was
-reported; ``scripts/pnr_verdict.py`` still failed it on clk_link. The link
+On seed 2 every clock but clk_link met, and on seed 1 every clock but
+clk_link and clk_eth (123.11 MHz); neither reported a hold violation, and
+``scripts/pnr_verdict.py`` failed both. On seed 1 the worst clk_core path
+lies in the plane 1 lane (12.37 ns, 10.72 ns of it routing) and clk_link
+fails on the link reset again. The link
 FIFO head stage removed the clk_core path of run 6: the worst clk_core path
 is now inside the plane 3 labeller (12.31 ns, 10.19 ns of it routing), and
 the worst clk_eth path runs from the Ethernet register slave's address

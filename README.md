@@ -93,7 +93,8 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 The design does not yet meet every clock on the full device: the routed
 placement of run 7 (commit a7bf67f, seed 2) met clk_core at 81.22 MHz and
 clk_eth at 142.57 MHz but reached 119 to 122 MHz on clk_link against 160,
-with no hold violation reported, and no second seed has finished routing. The design is 66,419 LUTs (LUT4 plus two per CCU2C)
+with no hold violation reported, and seed 1 of the same run also missed
+clk_eth at 123.11 MHz. The design is 66,419 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
 coverage is 87% against the 90% a release needs, full load for 1 ms and the
@@ -106,10 +107,11 @@ timing budgets do not close from what is known. All are in the known issues belo
   a7bf67f, seed 2, static placer) met every clock but clk_link: clk_core
   81.22 MHz (80 required), clk_eth 142.57 MHz (125), clk_link 122.09 MHz
   (160), with no hold violation reported (`runs/pnr/full_place_route.rst`,
-  Section 7). Seeds 1 and 3 had not finished routing in congested regions
-  when the record was written, and seed 4 was stopped after about 75 minutes
-  of routing, so the release rule (the committed seed and one other) is not
-  met. The clk_link path is the link reset crossing the die from one
+  Section 7). Seed 1 also met clk_core (80.79 MHz) but missed clk_eth
+  (123.11 MHz) and clk_link (118.09 MHz); seed 3 had not finished routing in
+  congested regions when the record was written, and seed 4 was stopped
+  after about 75 minutes of routing, so the release rule (the committed seed
+  and one other) is not met. The clk_link path is the link reset crossing the die from one
   flip-flop into the receivers; each plane now takes its own copy of that
   reset (Section 8), which has not yet been through a whole-design
   placement. Run 6 (commit 3150583) had missed clk_core (72.95 MHz) on the
