@@ -465,3 +465,26 @@ with ``move``, ``confirm`` and ``doubt``. ``make reset-check`` does not
 judge the link modules (``link_quad``, ``link_rx`` and ``link_align`` are
 outside its module set). The remaining top-level cases, ``make tb-ci`` and
 ``make mutants`` were not run.
+
+9 Run 8, Per-Plane Link Reset on Seed 2
+=======================================
+
+Run 8 is commit 1f9414e (run 7 with the per-plane copy of the link reset),
+placed by ``make pnr`` on seed 2 alone, the seed that routed fastest in run
+7. Its placement estimates are compared below with those of the same seed
+in run 7. Routing had 33,997 arcs left after 81 minutes when this record
+was written, so no routed figure exists yet, and seed 3 of run 7 still had
+37,473 arcs left after 153 minutes.
+
+.. table:: Placement estimates, seed 2
+
+   ========  ========  ==========  ==========
+   Clock     Required  Run 7       Run 8
+   ========  ========  ==========  ==========
+   clk_core  80 MHz    59.69 MHz   59.98 MHz
+   clk_link  160 MHz   83.22 MHz   90.71 MHz
+   clk_eth   125 MHz   101.97 MHz  81.54 MHz
+   ========  ========  ==========  ==========
+
+The estimates are not routed figures. Whether the plane copy closes
+clk_link at 160 MHz is still open.

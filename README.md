@@ -113,8 +113,8 @@ timing budgets do not close from what is known. All are in the known issues belo
   after about 75 minutes of routing, so the release rule (the committed seed
   and one other) is not met. The clk_link path is the link reset crossing the die from one
   flip-flop into the receivers; each plane now takes its own copy of that
-  reset (Section 8), which has not yet been through a whole-design
-  placement. Run 6 (commit 3150583) had missed clk_core (72.95 MHz) on the
+  reset (Section 8); run 8 of that commit on seed 2 had not finished
+  routing when the record was written (Section 9). Run 6 (commit 3150583) had missed clk_core (72.95 MHz) on the
   link FIFO's unregistered block RAM output, which now goes through a
   flip-flop head stage. At 89.5% LUT fill, routing a seed takes 25 to over 75
   minutes.
