@@ -540,6 +540,12 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
                                 w[2] == "crc" ? Corruption::crc : Corruption::bad_character);
     } else if (verb == "burst" && w.size() == 3) {
         frontends_.add_burst(static_cast<unsigned>(arg(1)), static_cast<unsigned>(arg(2)));
+    } else if (verb == "behind" && w.size() == 3) {
+        // past LATENCY_MAX at its default, so that the event has closed
+        if (arg(1) > 15 || arg(2) <= 256)
+            return scenario.file + ":" + std::to_string(a.line) +
+                   ": behind needs a link up to 15 and more than 256 crossings";
+        frontends_.add_behind(static_cast<unsigned>(arg(1)), arg(2));
     } else if (verb == "single" && w.size() == 3) {
         frontends_.add_single(arg(1), static_cast<unsigned>(arg(2)));
     } else if (verb == "ttc" && w.size() >= 2) {
@@ -602,8 +608,10 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
 
 bool Bench::is_store_step(const std::string& verb)
 {
-    static const std::set<std::string> verbs = {"isolated", "block",   "throttle",    "await_throttle", "wait",
-                                                "consume",  "restart_credit", "grant_ahead", "grant_old",      "read_bits"};
+    static const std::set<std::string> verbs = {"isolated",    "block",     "throttle",  "await_throttle",
+                                                "wait",        "consume",   "restart_credit",
+                                                "grant_ahead", "grant_old", "read_bits", "read_keep",
+                                                "read_change"};
     return verbs.count(verb) > 0;
 }
 
@@ -663,6 +671,37 @@ std::string Bench::store_step(const Action& a)
             registers_.error(at + line);
         else if (options_.verbose)
             std::printf("  %s\n", line);
+
+    } else if (verb == "read_keep" && w.size() == 2) {
+        counters_checked_ = true;
+        int status = 0;
+        uint32_t value = 0;
+        const uint32_t address = number(1);
+        kept_.erase(address);
+        if (!transact(reg::kRead, address, 0, status, value) || status != reg::done)
+            counters_.error(at + "read " + hex(address) + " gave status " + std::to_string(status) +
+                            ", so its later change cannot be checked");
+        else
+            kept_[address] = value;
+    } else if (verb == "read_change" && w.size() == 3) {
+        counters_checked_ = true;
+        int status = 0;
+        uint32_t value = 0;
+        const uint32_t address = number(1), change = number(2);
+        const auto kept = kept_.find(address);
+        if (kept == kept_.end()) {
+            counters_.error(at + hex(address) + " has no value kept by an earlier read_keep");
+        } else if (!transact(reg::kRead, address, 0, status, value) || status != reg::done) {
+            counters_.error(at + "read " + hex(address) + " gave status " + std::to_string(status));
+        } else {
+            const uint32_t rise = value - kept->second;
+            const std::string line = hex(address) + " went from " + std::to_string(kept->second) + " to " +
+                                     std::to_string(value) + ", a change of " + std::to_string(rise);
+            if (rise != change)
+                counters_.error(at + line + ", expected " + std::to_string(change));
+            else
+                counters_.note(at + line);
+        }
     } else {
         return "unknown step";
     }
@@ -806,6 +845,8 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         results.push_back(registers_.result(""));
     if (throttle_checked_)
         results.push_back(throttle_check_.result(""));
+    if (counters_checked_)
+        results.push_back(counters_.result(""));
 
     // every port keeps receiving to the end of the traffic, when there are
     // enough MEPs for the round robin to reach each port late in the run

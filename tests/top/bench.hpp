@@ -82,6 +82,9 @@ private:
     std::string store_step(const Action& action);
     Check throttle_check_{"throttle_p level"};
     bool throttle_checked_ = false;
+    Check counters_{"counter changes"};
+    bool counters_checked_ = false;
+    std::map<uint32_t, uint32_t> kept_;
     bool obey_throttle_ = false;
     int64_t traffic_start_ = 0;
 

@@ -16,7 +16,8 @@ namespace {
 // The hub counts eight crossings ahead of the front ends (the relay delay),
 // and its link stage sees the comma within the round trip of the longest
 // cable and a few clk_core cycles, under four crossings in all.
-constexpr uint64_t kRealignSlack = 8 + 4;
+constexpr uint64_t kRelayCrossings = 8;
+constexpr uint64_t kRealignSlack   = kRelayCrossings + 4;
 
 // The switch back to PLL_T and the release of the link reset follow the lock
 // hold within about 650 ns (specification, Section 12.3) and the clk_ctrl
@@ -214,6 +215,24 @@ void FrontEnds::crossing_done(uint64_t physical)
         if (on_fragment)
             on_fragment(sent);
     }
+
+    // fragments of long-closed events
+    for (const auto& behind : behind_) {
+        const unsigned k = behind.first;
+        const int64_t id = static_cast<int64_t>(count_ + kRelayCrossings) - static_cast<int64_t>(behind.second);
+        std::vector<uint32_t> hits;
+        for (unsigned h = 0; h < 3; ++h)
+            hits.push_back(plane_address((k % 4) * 256 + 40 + h, 100 + 3 * h));
+        const Fragment fragment =
+            encode_fragment(static_cast<uint16_t>(id), epoch_, k / 4, k % 4, region_hits(hits, k % 4));
+
+        // Not reported to the checker, because no record may change. An ID
+        // that matches no event keeps the later EOFs paired with theirs.
+        links_[k].queue.push(ready, fragment.characters());
+        links_[k].in_flight.push_back(UINT64_MAX);
+        ++fragments_;
+    }
+    behind_.clear();
 
     if (reset_pending_) {
         reset_pending_ = false;

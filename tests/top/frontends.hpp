@@ -74,6 +74,7 @@ public:
     void corrupt_next(unsigned link, Corruption kind) { corruptions_[link].push_back(kind); }
     void add_isolated(uint16_t links, unsigned hits, bool discard);
     void add_block(unsigned link, unsigned hits);
+    void add_behind(unsigned link, uint64_t crossings) { behind_.push_back({link, crossings}); }
     void hold(bool on) { held_ = on; }
     void set_calibration_delay(unsigned crossings) { calibration_delay_ = crossings; }
 
@@ -152,6 +153,7 @@ private:
         bool isolated;
     };
     std::vector<Pattern> patterns_;
+    std::vector<std::pair<unsigned, uint64_t>> behind_;
     bool discard_next_ = false;
     bool held_ = false;
     std::array<std::deque<Corruption>, 16> corruptions_;
