@@ -104,6 +104,8 @@ module packer_build (
     logic        part_first;
     logic        host_lost;
     logic        dropping;
+    logic        given_up;
+    logic [11:0] queued_addr;
 
     // =========================================================================
     // Decisions
@@ -226,13 +228,19 @@ module packer_build (
     logic [12:0] part_words;
     logic        part_ready;
     logic        part_push;
+    logic        give_up;
 
     assign patch      = state == LONG && record_valid && !patched;
     assign abandon    = state == LONG && host_lost && !dropping && !(patched && copied);
     assign long_more  = patched ? !copied : long_active;
     assign last_part  = total <= part_end;
     assign part_words = last_part ? total - pushed : 13'(capacity);
-    assign part_push  = part_ready && queue_room[host] && !push_valid;
+    assign part_push  = part_ready && queue_room[host] && !push_valid && !given_up;
+
+    // A part that is ready while its host is lost and its MEP queue full
+    // would wait for grants that may never come, so it is given up with
+    // every later part.
+    assign give_up    = part_ready && host_lost && !queue_room[host] && !push_valid && !given_up;
 
     // The part test is registered. It only grows stale by words issued
     // since, except after a push or an abandon, which is why no part is
@@ -244,7 +252,7 @@ module packer_build (
         if (!rst_core_n)
             part_ready <= 1'b0;
         else
-            part_ready <= state == LONG && patched && !abandon
+            part_ready <= state == LONG && patched && !abandon && !give_up && !given_up
                        && (last_part ? copied : issued > part_end);
     end
 
@@ -258,7 +266,7 @@ module packer_build (
             count_discarded <= '0;
         end else begin
             host_lost       <= !host_usable[host];
-            count_discarded <= count_discarded + 16'(abandon);
+            count_discarded <= count_discarded + 16'(abandon || give_up && !dropping);
         end
     end
 
@@ -297,6 +305,7 @@ module packer_build (
             age        <= '0;
             aged       <= 1'b0;
             dropping   <= 1'b0;
+            given_up   <= 1'b0;
             push_valid <= 1'b0;
         end else begin
             push_valid <= close || part_push;
@@ -379,6 +388,7 @@ module packer_build (
                         copied    <= copy_left == 13'd1;
                     end
                     if (patch) begin
+                        queued_addr <= long_addr;
                         copy_left  <= record_words - issued;
                         copied     <= record_words == issued;
                         patched    <= 1'b1;
@@ -394,14 +404,27 @@ module packer_build (
                         total <= record_words;
                     end
                     if (part_push) begin
-                        pushed     <= part_end;
-                        part_end   <= part_end + 13'(capacity);
-                        part_first <= 1'b0;
+                        pushed      <= part_end;
+                        part_end    <= part_end + 13'(capacity);
+                        part_first  <= 1'b0;
+                        queued_addr <= queued_addr + 12'(capacity);
                         if (last_part) begin
                             open     <= 1'b0;
                             dropping <= 1'b0;
                             state    <= IDLE;
                         end
+                    end
+
+                    // The rest of the record still leaves the ring, dropped
+                    if (give_up) begin
+                        given_up <= 1'b1;
+                        dropping <= 1'b1;
+                    end
+                    if (given_up && copied) begin
+                        open     <= 1'b0;
+                        dropping <= 1'b0;
+                        given_up <= 1'b0;
+                        state    <= IDLE;
                     end
                 end
 
@@ -443,6 +466,10 @@ module packer_build (
     logic        counted;
     logic [1:0]  counted_host;
     logic [12:0] host_free;
+    logic        return_pending;
+    logic        returned;
+    logic [1:0]  return_host;
+    logic [11:0] return_words;
 
     assign host_free = bank_free[host];
 
@@ -453,16 +480,28 @@ module packer_build (
             bank_ready <= host_free[12:2] != '0;
     end
 
+    // The words of the parts given up go back to the bank, and its write
+    // pointer back to the end of the last part queued. No word is kept
+    // while the host is lost, so the pointer is still a cycle after the
+    // give-up.
     always_ff @(posedge clk_core) begin
         if (!rst_core_n) begin
-            counted      <= 1'b0;
-            bank_pointer <= '0;
+            counted        <= 1'b0;
+            bank_pointer   <= '0;
+            return_pending <= 1'b0;
+            returned       <= 1'b0;
         end else begin
-            counted      <= advance;
-            counted_host <= host;
+            counted        <= advance;
+            counted_host   <= host;
+            return_pending <= give_up;
+            returned       <= return_pending;
             if (close || part_push && last_part)
                 bank_pointer[host] <= pointer;
+            else if (give_up)
+                bank_pointer[host] <= queued_addr;
         end
+        return_host  <= host;
+        return_words <= pointer - queued_addr;
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -473,6 +512,7 @@ module packer_build (
             end else begin
                 bank_free[b] <= bank_free[b]
                               + (free_valid[b] ? 13'(free_words[b]) : 13'd0)
+                              + (returned && return_host == 2'(b) ? 13'(return_words) : 13'd0)
                               - 13'(counted && counted_host == 2'(b));
                 room[b]      <= small_mep ? bank_free[b][12:8] != '0 || &bank_free[b][7:6]
                                           : bank_free[b][12:10] != '0;
