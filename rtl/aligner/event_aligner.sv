@@ -11,6 +11,7 @@ module event_aligner (
     input  logic [15:0]        next_previous,
     input  logic [15:0]        next_done,
     input  logic [15:0]        next_dropped,
+    input  logic [15:0]        next_window,
     input  logic [15:0][10:0]  next_hits,
     input  logic [15:0]        next_truncated,
     input  logic [15:0]        next_lost,
@@ -671,9 +672,16 @@ module event_aligner (
       emit_taken <= act_emit;
   end
 
+  // A published window drop is counted only as a drop, so the offer's
+  // window flag is held a cycle to line up with the late flags.
+  logic [15:0] window_flag;
+  logic [15:0] taken_window;
+
   always_ff @(posedge clk_core) begin
-    taken_open  <= |(advanced ? open_next : open_now);
-    taken_stale <= stale_epoch;
+    window_flag  <= next_window;
+    taken_open   <= |(advanced ? open_next : open_now);
+    taken_stale  <= stale_epoch;
+    taken_window <= window_flag;
   end
 
   always_ff @(posedge clk_core) begin
@@ -686,8 +694,8 @@ module event_aligner (
     end else begin
       taken_late <= late_take;
       for (int p = 0; p < 4; p++) begin
-        late_plane[p]  <= ones(taken_late[4*p +: 4] & ~taken_stale[4*p +: 4]);
-        stale_plane[p] <= ones(taken_late[4*p +: 4] & taken_stale[4*p +: 4]);
+        late_plane[p]  <= ones(taken_late[4*p +: 4] & ~taken_stale[4*p +: 4] & ~taken_window[4*p +: 4]);
+        stale_plane[p] <= ones(taken_late[4*p +: 4] & taken_stale[4*p +: 4] & ~taken_window[4*p +: 4]);
       end
       late_sum  <= ({2'd0, late_plane[0]} + {2'd0, late_plane[1]})
                    + ({2'd0, late_plane[2]} + {2'd0, late_plane[3]});

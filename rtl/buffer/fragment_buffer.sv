@@ -19,6 +19,7 @@ module fragment_buffer (
     input  logic        end_valid,
     output logic        end_ready,
     input  logic        end_dropped,
+    input  logic [3:0]  end_cause,
     input  logic        decoder_idle,
     input  logic        lost,
 
@@ -28,6 +29,7 @@ module fragment_buffer (
     output logic        next_previous,
     output logic        next_done,
     output logic        next_dropped,
+    output logic        next_window,
     output logic [10:0] next_hits,
     output logic        next_truncated,
     output logic        next_lost,
@@ -71,6 +73,7 @@ module fragment_buffer (
     logic        partial;
     logic        has_hits;
     logic        dropped;
+    logic        window_drop;
     logic [16:0] held;
     logic [9:0]  write_word;
     logic [9:0]  tail_word;
@@ -143,7 +146,8 @@ module fragment_buffer (
     always_ff @(posedge clk_core) begin
         if (hit_take)
             held <= hit_addr1;
-        dropped <= end_dropped || !has_hits;
+        dropped     <= end_dropped || !has_hits;
+        window_drop <= end_dropped && end_cause == 4'd4;
     end
 
     // =========================================================================
@@ -152,10 +156,11 @@ module fragment_buffer (
 
     // Every fragment takes two words of the backlog block RAM. Word 0 holds
     // ID bits 35:0 and is written with the header. Word 1 holds the rest of
-    // the header, the drop and odd flags and the end word. It is written in
-    // the cycle after the header, so that the header of the open fragment
-    // can be published, and again in the closing cycle. head_ptr counts
-    // closed fragments, so the open fragment sits at head_ptr.
+    // the header, the drop, window-drop and odd flags and the end word. It
+    // is written in the cycle after the header, so that the header of the
+    // open fragment can be published, and again in the closing cycle.
+    // head_ptr counts closed fragments, so the open fragment sits at
+    // head_ptr.
     //
     // The descriptor pointers step through maximal-length LFSR sequences
     // rather than counting, because only their equality is ever tested and
@@ -187,7 +192,7 @@ module fragment_buffer (
     assign second_write     = head_taken || closing;
     assign descriptor_write = head_take || second_write;
     assign second_word      = {head_top, dropped, partial, write_word};
-    assign descriptor_in    = second_write ? {head_id[35:18], second_word} : head_id[35:0];
+    assign descriptor_in    = second_write ? {17'd0, window_drop, second_word} : head_id[35:0];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -251,6 +256,7 @@ module fragment_buffer (
 
     logic [5:0]  word_top;
     logic        word_dropped;
+    logic        word_window;
     logic        word_odd;
     logic [9:0]  word_end;
 
@@ -305,12 +311,12 @@ module fragment_buffer (
 
     always_ff @(posedge clk_core) begin
         if (land_second)
-            {word_top, word_dropped, word_odd, word_end} <= descriptor_out[17:0];
+            {word_window, word_top, word_dropped, word_odd, word_end} <= descriptor_out[18:0];
     end
 
     // Window fields, one array per set of readers
     logic [35:0] window_id    [WINDOW];
-    logic [17:0] window_count [WINDOW];
+    logic [18:0] window_count [WINDOW];
     logic [21:0] window_span  [WINDOW];
     logic [9:0]  window_end   [WINDOW];
 
@@ -318,7 +324,7 @@ module fragment_buffer (
         if (land_first)
             window_id[land_slot] <= descriptor_out;
         if (word_second) begin
-            window_count[filled_ptr] <= {word_top, word_dropped, word_hits};
+            window_count[filled_ptr] <= {word_window, word_top, word_dropped, word_hits};
             window_span[filled_ptr]  <= {word_dropped, word_odd, last_end, word_end};
             window_end[filled_ptr]   <= word_end;
         end
@@ -337,7 +343,7 @@ module fragment_buffer (
     assign next_valid = next_done || first_only;
 
     assign next_id[35:0] = window_id[claim_ptr];
-    assign {next_id[39:36], next_previous, next_truncated, next_dropped, next_hits} =
+    assign {next_window, next_id[39:36], next_previous, next_truncated, next_dropped, next_hits} =
         window_count[claim_ptr];
 
     assign claim_take   = claim && next_done;

@@ -119,7 +119,7 @@ module hub_core (
     logic [15:0][3:0]   end_cause;
     logic [15:0]        decoder_idle;
 
-    logic [15:0]        next_valid, next_previous, next_done, next_dropped, next_truncated;
+    logic [15:0]        next_valid, next_previous, next_done, next_dropped, next_window, next_truncated;
     logic [15:0]        lost, next_lost;
     logic [15:0][39:0]  next_id;
     logic [15:0][10:0]  next_hits;
@@ -187,6 +187,7 @@ module hub_core (
             .end_valid      (end_valid[link]),
             .end_ready      (end_ready[link]),
             .end_dropped    (end_dropped[link]),
+            .end_cause      (end_cause[link]),
             .decoder_idle   (decoder_idle[link]),
             .lost           (lost[link]),
             .next_valid     (next_valid[link]),
@@ -194,6 +195,7 @@ module hub_core (
             .next_previous  (next_previous[link]),
             .next_done      (next_done[link]),
             .next_dropped   (next_dropped[link]),
+            .next_window    (next_window[link]),
             .next_hits      (next_hits[link]),
             .next_truncated (next_truncated[link]),
             .next_lost      (next_lost[link]),
@@ -255,6 +257,7 @@ module hub_core (
         .next_previous     (next_previous),
         .next_done         (next_done),
         .next_dropped      (next_dropped),
+        .next_window       (next_window),
         .next_hits         (next_hits),
         .next_truncated    (next_truncated),
         .next_lost         (next_lost),

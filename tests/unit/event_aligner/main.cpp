@@ -544,6 +544,7 @@ void Bench::drive()
     top.next_previous = previous;
     top.next_done = done;
     top.next_dropped = dropped;
+    top.next_window = 0;
     top.next_truncated = truncated;
     top.next_lost = lost_mask_;
     top.link_idle = idle;
