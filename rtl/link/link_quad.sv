@@ -181,6 +181,7 @@ module link_quad #(
     ) train (
         .clk             (clk_core),
         .rst_n           (train_rst_n),
+        .link_up         (link_up),
         .retrain         (retrain),
         .aligned         (train_aligned),
         .window_clear    (train_window_clear),

@@ -13,6 +13,7 @@ module link_train #(
 ) (
     input  logic                            clk,
     input  logic                            rst_n,
+    input  logic                            link_up,
 
     input  logic [LINKS-1:0]                retrain,
     input  logic [LINKS-1:0]                aligned,
@@ -207,7 +208,20 @@ module link_train #(
             // characters send a trained link back to the queue.
             trained <= trained & ~retrain & ~window_lost;
 
-            case (state)
+            // A receiver held in reset never aligns, so a scan or lock in
+            // progress when the link domain is reset would judge good taps
+            // bad. It is abandoned, and the same link starts again from its
+            // first tap once the reset ends.
+            if (!link_up) begin
+                if (state != IDLE) begin
+                    link     <= LINK_WIDTH'((int'(link) + LINKS - 1) % LINKS);
+                    selected <= '0;
+                    pulse    <= '0;
+                    moving   <= 1'b0;
+                    seeking  <= 1'b0;
+                    state    <= IDLE;
+                end
+            end else case (state)
                 IDLE:
                     if (!(&trained)) begin
                         link                <= next_link;
