@@ -354,8 +354,14 @@ for room in its bank. If the host is skipped for starvation (Section 7.3),
 disabled or loses its PHY link before the last part is written, the rest of
 the record is read and discarded and counted in ``LONG_DISCARDED``, the MEP
 holding its last written part is closed as it stands, with flag 4 set, and the
-host choice goes on. The host drops such an unfinished record when the next
-MEP does not continue it. A stopped host is recognized only through the
+host choice goes on. A written part is queued for its host only while the
+host's MEP queue has room. A part that is written but not yet queued when the
+host becomes unusable, and finds the queue full, is given up with the rest of
+the record, even when the whole record is already written. Its words are
+returned to the bank, whose write pointer goes back to the end of the last
+part queued, and the record is counted once in ``LONG_DISCARDED``. No part
+therefore waits for room that only an unusable host can free. The host drops
+such an unfinished record when the next MEP does not continue it. A stopped host is recognized only through the
 starvation time, so at its reset value the other hosts wait up to 100 ms. A
 MEP holds either whole records or one part of such
 a record. A MEP that carries only a continuing part has a record count of 0
@@ -993,6 +999,8 @@ taken up in the buffer rather than in the link FIFO.
    next_previous   out  1      of the previous epoch
    next_done       out  1      all its hits are in, or it was dropped
    next_dropped    out  1
+   next_window     out  1      dropped by the window check (cause 4), so
+                               counted only as a drop when claimed late
    next_hits       out  11     hit count
    next_truncated  out  1
    next_lost       out  1      a loss lies between the last fragment taken
