@@ -3,10 +3,13 @@
 // =============================================================================
 
 #include "checker.hpp"
+#include "eye.hpp"
 
 #include <cstdio>
 #include <functional>
 #include <string>
+#include <utility>
+#include <vector>
 
 namespace tb {
 
@@ -85,6 +88,22 @@ bool run_case(const std::string& name, bool expect_pass,
     return good;
 }
 
+// Widest window of a made-up scan of 128 taps against its known centre
+void window_case(const std::vector<std::pair<unsigned, unsigned>>& bad, double centre, unsigned& passed,
+                 unsigned& failed)
+{
+    std::vector<bool> clean(128, true);
+    for (const auto& range : bad)
+        for (unsigned tap = range.first; tap <= range.second; ++tap)
+            clean[tap] = false;
+    const std::vector<TapWindow> windows = widest_windows(clean);
+    const bool good = windows.size() == 1 && windows.front().centre == centre;
+    (good ? passed : failed) += 1;
+    std::printf("  %s self-test window with bad taps %s: %s, expected centre %.1f\n", good ? "PASS" : "FAIL",
+                tap_ranges(clean, false).c_str(),
+                windows.size() == 1 ? window_text(windows.front(), 128).c_str() : "no single widest window", centre);
+}
+
 }  // namespace
 
 void self_test(unsigned& passed, unsigned& failed)
@@ -102,6 +121,12 @@ void self_test(unsigned& passed, unsigned& failed)
 
     run_case("record count off by one", false, [](std::deque<Mep>& meps) { meps[2].bytes[11] += 1; }, passed,
              failed);
+
+    window_case({}, 63.5, passed, failed);
+    window_case({{0, 5}, {120, 127}}, 62.5, passed, failed);
+    window_case({{100, 110}}, 41.0, passed, failed);
+    window_case({{20, 30}}, 89.0, passed, failed);
+    window_case({{0, 25}, {100, 110}}, 62.5, passed, failed);
 }
 
 }  // namespace tb
