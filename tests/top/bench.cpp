@@ -4,6 +4,7 @@
 
 #include "bench.hpp"
 
+#include "eye.hpp"
 #include "registers.hpp"
 
 #include <algorithm>
@@ -28,6 +29,7 @@ constexpr std::array<double, 16> kCableMetres = {0.5, 20.0, 3.0,  12.5, 7.0,  1.
 constexpr double kOscillatorPpm                 = 30.0;
 constexpr std::array<double, 4> kPhyPpm         = {100.0, -100.0, 37.0, -61.0};
 constexpr int64_t kTtcPeriod                    = 25000;
+constexpr int64_t kBitCell                      = kTtcPeriod / 8;
 constexpr unsigned kLockPeriods                 = 400;
 constexpr int64_t kLockTolerance                = 250;
 constexpr unsigned kTapsTop                     = 127;
@@ -72,8 +74,14 @@ std::string hex(uint32_t value)
 Bench::Bench(VerilatedContext* context, const BenchOptions& options)
     : options_(options), device_(context), rng_(options.seed * 7919 + 17), frontends_(cables_, options.seed)
 {
-    for (unsigned k = 0; k < 16; ++k)
+    cables_.drift_ps = options.drift_ps;
+    for (unsigned k = 0; k < 16; ++k) {
         cables_.length_m[k] = kCableMetres[k];
+        if (options.arrival_ps[k] < 0)
+            continue;
+        const int64_t round_trip = std::llround(2.0 * cables_.length_m[k] * cables_.delay_ps_per_m);
+        cables_.extra_ps[k] = static_cast<double>(((options.arrival_ps[k] - round_trip) % kBitCell + kBitCell) % kBitCell);
+    }
     frontends_ = FrontEnds(cables_, options.seed);
     osc_scale_ = 1.0 / (1.0 + kOscillatorPpm * 1e-6);
     for (unsigned n = 0; n < 4; ++n) {
@@ -141,6 +149,80 @@ void Bench::watch_taps()
             tap_since_[k] = now_;
         }
     }
+}
+
+// =============================================================================
+// Eye centres
+// =============================================================================
+
+// The placed tap is a whole tap, within half a tap of the centre, and one tap
+// at either end of the window may be judged otherwise by the scan than by
+// the model, which moves the centre by another half tap.
+constexpr double kCentreTolerance = 1.0;
+
+CheckResult Bench::eye_centres()
+{
+    Check check("eye centres");
+    const unsigned taps = kTapsTop + 1;
+    const int64_t band = static_cast<int64_t>(cables_.jitter_ps);
+    if (cables_.drift_ps != 0.0) {
+        check.error("the cable drift is " + text("%.0f", cables_.drift_ps) +
+                    " ps, so the eye moved during the scan and the model gives no window to compare with");
+        return check.result("");
+    }
+    if (edges_.count() < 65) {
+        check.error("too few clk_link edges to place the bit boundaries");
+        return check.result("");
+    }
+
+    std::string placed;
+    unsigned worst_link = 0;
+    double worst = 0.0;
+    for (unsigned k = 0; k < 16; ++k) {
+        const unsigned tap = static_cast<unsigned>(device_.tap[k].get());
+
+        // clean taps keep clear of the jitter band at every recent edge
+        std::vector<bool> clean(taps, true);
+        for (unsigned d = 0; d < taps; ++d) {
+            const int64_t delay = static_cast<int64_t>(d) * device_.tap_step_ps[k];
+            for (uint64_t i = edges_.count() - 64; i < edges_.count() && clean[d]; ++i) {
+                const int64_t at = frontends_.sample_time(k, edges_.at(i), delay);
+                const int64_t n = edges_.find(at);
+                if (n < 0 || static_cast<uint64_t>(n) >= i) {
+                    check.error("link " + std::to_string(k) + " tap " + std::to_string(d) +
+                                ": the sampled bit is outside the edge history");
+                    return check.result("");
+                }
+                const uint64_t edge = static_cast<uint64_t>(n);
+                clean[d] = at - edges_.at(edge) >= band && edges_.at(edge + 1) - at >= band;
+            }
+        }
+
+        const std::vector<TapWindow> windows = widest_windows(clean);
+        if (windows.empty()) {
+            check.error("link " + std::to_string(k) + " at tap " + std::to_string(tap) +
+                        ": the model has no clean tap, bad taps " + tap_ranges(clean, false));
+            continue;
+        }
+        const TapWindow* nearest = &windows.front();
+        for (const TapWindow& w : windows)
+            if (tap_distance(tap, w.centre, taps) < tap_distance(tap, nearest->centre, taps))
+                nearest = &w;
+        const double off = tap_distance(tap, nearest->centre, taps);
+        if (off > worst) {
+            worst = off;
+            worst_link = k;
+        }
+        placed += " " + std::to_string(k) + ":" + std::to_string(tap) + text("/%.1f", nearest->centre);
+        if (off > kCentreTolerance)
+            check.error("link " + std::to_string(k) + " at tap " + std::to_string(tap) + ", " + text("%.1f", off) +
+                        " taps from the centre; widest error-free window " + window_text(*nearest, taps) +
+                        (windows.size() > 1 ? " (one of " + std::to_string(windows.size()) + ")" : "") +
+                        "; bad taps " + tap_ranges(clean, false));
+    }
+    check.note("link:tap/centre" + placed);
+    return check.result("largest offset " + text("%.1f", worst) + " taps on link " + std::to_string(worst_link) +
+                        ", tolerance " + text("%.1f", kCentreTolerance));
 }
 
 // =============================================================================

@@ -27,6 +27,10 @@ struct BenchOptions {
     bool long_run = false;
     bool verbose = false;
     uint64_t seed = 1;
+
+    // cables of a scenario that powers up on its own
+    double drift_ps = CableConfig().drift_ps;
+    std::array<int, 16> arrival_ps{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
 };
 
 class Bench {
@@ -38,6 +42,9 @@ public:
 
     // One scenario from the trained state
     void run(const Scenario& scenario, std::vector<CheckResult>& results);
+
+    // Taps chosen by the training against the eyes of the cable model
+    CheckResult eye_centres();
 
     int64_t now() const { return now_; }
     Checker* checker() { return checker_.get(); }

@@ -58,7 +58,7 @@ void FrontEnds::set_traffic(const TrafficConfig& config)
 
 double FrontEnds::phase_ps(unsigned link, int64_t time) const
 {
-    const double cable = 2.0 * cables_.length_m[link] * cables_.delay_ps_per_m;
+    const double cable = 2.0 * cables_.length_m[link] * cables_.delay_ps_per_m + cables_.extra_ps[link];
     const double cycles = time * 1e-6 / cables_.drift_period_us + drift_offset_[link];
     const double fraction = cycles - std::floor(cycles);
     const double triangle = fraction < 0.5 ? 4.0 * fraction - 1.0 : 3.0 - 4.0 * fraction;
@@ -293,9 +293,14 @@ bool FrontEnds::bit(unsigned link, uint64_t index)
     return (symbol >> (9 - index % 10)) & 1;
 }
 
+int64_t FrontEnds::sample_time(unsigned link, int64_t time, int64_t tap_delay) const
+{
+    return time - tap_delay - static_cast<int64_t>(std::llround(phase_ps(link, time)));
+}
+
 bool FrontEnds::sample(unsigned link, int64_t time, int64_t tap_delay, const EdgeHistory& edges, uint64_t random)
 {
-    const int64_t at = time - tap_delay - static_cast<int64_t>(std::llround(phase_ps(link, time)));
+    const int64_t at = sample_time(link, time, tap_delay);
     sample_time_ = at;
     const int64_t found = edges.find(at);
     if (found < 0)

@@ -42,6 +42,7 @@ struct CableConfig {
     double drift_ps = 250.0;             // peak phase drift
     double drift_period_us = 200.0;      // period of the triangular drift
     double jitter_ps = 150.0;            // half width of the band around a transition
+    std::array<double, 16> extra_ps{};   // lengthening to a chosen arrival phase
 };
 
 // Sent fragment, reported to the checker
@@ -64,6 +65,9 @@ public:
     // Bit that the input cell of a link takes at an edge at time, given its
     // tap delay in ps
     bool sample(unsigned link, int64_t time, int64_t tap_delay, const EdgeHistory& edges, uint64_t random);
+
+    // Send time of the bit that such an edge samples, before jitter
+    int64_t sample_time(unsigned link, int64_t time, int64_t tap_delay) const;
 
     // Traffic
     void set_traffic(const hubmodel::TrafficConfig& config);
