@@ -92,6 +92,15 @@ std::string read_scenario(const std::string& path, Scenario& s)
             s.hosts_wait = w[1] == "header_only";
         } else if (key == "obey_throttle" && need(2) && (w[1] == "yes" || w[1] == "no")) {
             s.obey_throttle = w[1] == "yes";
+        } else if (key == "power_up" && need(2) && (w[1] == "shared" || w[1] == "own")) {
+            s.own_power_up = w[1] == "own";
+        } else if (key == "drift" && numeric() && value >= 0.0) {
+            s.drift_ps = value;
+        } else if (key == "arrival" && need(3) && number(w[1], value) && value >= 0 && value < 16) {
+            const unsigned link = static_cast<unsigned>(value);
+            if (!number(w[2], value) || value < 0 || value >= 3125)
+                return where + "arrival phase must be 0 to 3124 ps";
+            s.arrival_ps[link] = static_cast<int>(value);
         } else if (key == "at" && w.size() >= 3 && number(w[1], value)) {
             Action a;
             a.time_us = value;
@@ -102,6 +111,12 @@ std::string read_scenario(const std::string& path, Scenario& s)
             return where + "cannot read '" + line + "'";
         }
     }
+
+    bool cables = s.drift_ps >= 0.0;
+    for (const int arrival : s.arrival_ps)
+        cables = cables || arrival >= 0;
+    if (cables && !s.own_power_up)
+        return path + ": drift and arrival need power_up own, because the shared training has its cables fixed";
     return "";
 }
 

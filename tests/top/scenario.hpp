@@ -4,6 +4,7 @@
 
 #pragma once
 
+#include <array>
 #include <string>
 #include <vector>
 
@@ -35,6 +36,11 @@ struct Scenario {
     bool strict_hosts = false;  // hosts drop late copies and older epochs, no grant refresh
     bool hosts_wait = false;    // no grant before the first header-only MEP
     bool obey_throttle = false;  // no beam hits while throttle_p is high
+
+    // a power-up of its own, with its own cables
+    bool own_power_up = false;
+    double drift_ps = -1.0;  // below zero keeps the bench's drift
+    std::array<int, 16> arrival_ps{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
     std::vector<Action> actions;
 };
 

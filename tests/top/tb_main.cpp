@@ -11,8 +11,10 @@
 
 #include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <map>
+#include <memory>
 #include <string>
 #include <vector>
 
@@ -44,16 +46,10 @@ void usage()
     std::printf("usage: tb --self-test | tb [--long] [--jobs N] [--timeout S] [--seed N] [--coverage DIR] [--zero-init] [-v] CASE.txt ...\n");
 }
 
-// Runs one scenario in a child that inherits the trained device, and
-// returns its report with a last line "RESULT passed failed"
-std::string scenario_report(tb::Bench& bench, const tb::Scenario& scenario, const Options& options, double& sim_us)
+// Report of a scenario process, with a last line "RESULT passed failed"
+std::string report(const tb::Scenario& scenario, const std::vector<tb::CheckResult>& results, VerilatedContext* context,
+                   const Options& options, double sim_us, Clock::time_point start)
 {
-    const auto start = Clock::now();
-    const int64_t sim_start = bench.now();
-    std::vector<tb::CheckResult> results;
-    bench.run(scenario, results);
-    sim_us = static_cast<double>(bench.now() - sim_start) / tb::kMicrosecond;
-
     unsigned failed = 0;
     std::string text;
     for (const auto& r : results) {
@@ -69,16 +65,57 @@ std::string scenario_report(tb::Bench& bench, const tb::Scenario& scenario, cons
         failed = failed ? 0 : 1;
     }
 
+    (void)context;
     (void)options;
 #if VM_COVERAGE
     if (!options.coverage.empty())
-        Verilated::threadContextp()->coveragep()->write((options.coverage + "/" + scenario.name + ".dat").c_str());
+        context->coveragep()->write((options.coverage + "/" + scenario.name + ".dat").c_str());
 #endif
 
     char line[200];
     std::snprintf(line, sizeof line, "  scenario %s: %u passed, %u failed, %.1f us simulated in %.1f s\nRESULT %u %u\n",
                   scenario.name.c_str(), passed, failed, sim_us, seconds_since(start), passed, failed);
     return text + line;
+}
+
+// One scenario in a child that inherits the trained device
+std::string shared_report(tb::Bench& bench, VerilatedContext* context, const tb::Scenario& scenario,
+                          const Options& options)
+{
+    const auto start = Clock::now();
+    const int64_t sim_start = bench.now();
+    std::vector<tb::CheckResult> results;
+    bench.run(scenario, results);
+    const double sim_us = static_cast<double>(bench.now() - sim_start) / tb::kMicrosecond;
+    return report(scenario, results, context, options, sim_us, start);
+}
+
+// One scenario that powers up and trains a device of its own, with the
+// cables of the case, and checks the taps chosen before its traffic
+std::string own_report(const tb::Scenario& scenario, const Options& options, int argc, char** argv)
+{
+    const auto start = Clock::now();
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    context->randReset(options.initial);
+    tb::BenchOptions bench_options = options.bench;
+    if (scenario.drift_ps >= 0.0)
+        bench_options.drift_ps = scenario.drift_ps;
+    bench_options.arrival_ps = scenario.arrival_ps;
+    tb::Bench bench(context.get(), bench_options);
+
+    std::vector<tb::CheckResult> results;
+    const std::string problem = bench.start();
+    char line[120];
+    std::snprintf(line, sizeof line, "%.1f us simulated in %.1f s", bench.now() / 1e6, seconds_since(start));
+    if (!problem.empty()) {
+        results.push_back({"power-up training", false, problem});
+    } else {
+        results.push_back({"power-up training", true, line});
+        results.push_back(bench.eye_centres());
+        bench.run(scenario, results);
+    }
+    return report(scenario, results, context.get(), options, bench.now() / 1e6, start);
 }
 
 }  // namespace
@@ -140,22 +177,6 @@ int main(int argc, char** argv)
         scenarios.push_back(s);
     }
 
-    // power-up and training, shared by every scenario
-    auto context = std::make_unique<VerilatedContext>();
-    context->commandArgs(argc, argv);
-    context->randReset(options.initial);
-    tb::Bench bench(context.get(), options.bench);
-    const auto train_start = Clock::now();
-    const std::string problem = bench.start();
-    std::printf("training: %.1f us simulated in %.1f s\n", bench.now() / 1e6, seconds_since(train_start));
-    if (!problem.empty()) {
-        std::printf("FAIL training: %s\n", problem.c_str());
-        failed += static_cast<unsigned>(scenarios.size()) + 1;
-        std::printf("tb: %u passed, %u failed\n", passed, failed);
-        return 1;
-    }
-    std::fflush(stdout);
-
     // one child per scenario, a few at a time
     struct Child {
         const tb::Scenario* scenario;
@@ -164,7 +185,69 @@ int main(int argc, char** argv)
         Clock::time_point start;
     };
     std::map<pid_t, Child> running;
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<tb::Bench> bench;
+
+    auto launch = [&](const tb::Scenario& s) {
+        int fds[2];
+        if (pipe(fds) != 0) {
+            std::perror("pipe");
+            std::exit(1);
+        }
+        // an unflushed buffer would be written again by the child
+        std::fflush(stdout);
+        const pid_t pid = fork();
+        if (pid == 0) {
+            close(fds[0]);
+            const std::string text =
+                s.own_power_up ? own_report(s, options, argc, argv) : shared_report(*bench, context.get(), s, options);
+            size_t written = 0;
+            while (written < text.size()) {
+                const ssize_t n = write(fds[1], text.data() + written, text.size() - written);
+                if (n <= 0)
+                    break;
+                written += static_cast<size_t>(n);
+            }
+            close(fds[1]);
+            std::fflush(stdout);
+            _exit(0);
+        }
+        close(fds[1]);
+        running[pid] = Child{&s, fds[0], "", Clock::now()};
+    };
+
+    // Scenarios with a power-up of their own start first, beside the shared
+    // training, which takes one of the job slots meanwhile.
+    std::vector<const tb::Scenario*> pending;
+    size_t shared = 0;
+    for (const auto& s : scenarios)
+        if (s.own_power_up)
+            pending.push_back(&s);
+    for (const auto& s : scenarios)
+        if (!s.own_power_up) {
+            pending.push_back(&s);
+            ++shared;
+        }
     size_t next = 0;
+    while (next < pending.size() && pending[next]->own_power_up && running.size() + (shared ? 1 : 0) < options.jobs)
+        launch(*pending[next++]);
+
+    // power-up and training, shared by the other scenarios
+    if (shared > 0) {
+        context = std::make_unique<VerilatedContext>();
+        context->commandArgs(argc, argv);
+        context->randReset(options.initial);
+        bench = std::make_unique<tb::Bench>(context.get(), options.bench);
+        const auto train_start = Clock::now();
+        const std::string problem = bench->start();
+        std::printf("training: %.1f us simulated in %.1f s\n", bench->now() / 1e6, seconds_since(train_start));
+        if (!problem.empty()) {
+            std::printf("FAIL training: %s\n", problem.c_str());
+            failed += static_cast<unsigned>(shared) + 1;
+            pending.resize(pending.size() - shared);
+        }
+        std::fflush(stdout);
+    }
 
     auto collect = [&](pid_t pid, int status) {
         Child& child = running.at(pid);
@@ -195,33 +278,9 @@ int main(int argc, char** argv)
         running.erase(pid);
     };
 
-    while (next < scenarios.size() || !running.empty()) {
-        while (next < scenarios.size() && running.size() < options.jobs) {
-            int fds[2];
-            if (pipe(fds) != 0) {
-                std::perror("pipe");
-                return 1;
-            }
-            const tb::Scenario& s = scenarios[next++];
-            const pid_t pid = fork();
-            if (pid == 0) {
-                close(fds[0]);
-                double sim_us = 0.0;
-                const std::string report = scenario_report(bench, s, options, sim_us);
-                size_t written = 0;
-                while (written < report.size()) {
-                    const ssize_t n = write(fds[1], report.data() + written, report.size() - written);
-                    if (n <= 0)
-                        break;
-                    written += static_cast<size_t>(n);
-                }
-                close(fds[1]);
-                std::fflush(stdout);
-                _exit(0);
-            }
-            close(fds[1]);
-            running[pid] = Child{&s, fds[0], "", Clock::now()};
-        }
+    while (next < pending.size() || !running.empty()) {
+        while (next < pending.size() && running.size() < options.jobs)
+            launch(*pending[next++]);
 
         // the pipes are drained as the children write, so none blocks
         for (auto& entry : running) {
