@@ -298,7 +298,7 @@ void Bench::step()
             const uint64_t id = extended_id(frontends_.epoch(), static_cast<int64_t>(frontends_.count()));
             frontends_.crossing_done(bx_period_);
             if (checker_)
-                checker_->crossing(id);
+                checker_->crossing(id, t);
         }
         const bool throttle = top.throttle_p;
         if (throttle && !throttle_) {
@@ -587,6 +587,9 @@ std::string Bench::act(const Scenario& scenario, const Action& a)
         return problem.empty() ? "" : scenario.file + ":" + std::to_string(a.line) + ": " + problem;
     } else if (verb == "falsify" && w.size() == 2 && (w[1] == "record" || w[1] == "event")) {
         checker_->falsify(w[1]);
+    } else if (verb == "deliver_within" && w.size() == 2 && std::stod(w[1]) > 0.0) {
+        const uint64_t from = extended_id(frontends_.epoch(), static_cast<int64_t>(frontends_.count()));
+        checker_->deliver_within(from, static_cast<int64_t>(std::stod(w[1]) * kMicrosecond));
     } else if (is_store_step(verb)) {
         const std::string problem = store_step(a);
         return problem.empty() ? "" : scenario.file + ":" + std::to_string(a.line) + ": " + problem;
@@ -720,8 +723,8 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         Host* host = hosts_[n].get();
         host->config.window = s.window;
         host->config.grant_delay_us = s.grant_delay_us;
-        host->on_mep = [&checker, host, n](const std::vector<uint8_t>& payload, bool lost, int64_t) {
-            checker.mep(n, payload, lost, host->mep_epoch);
+        host->on_mep = [&checker, host, n](const std::vector<uint8_t>& payload, bool lost, int64_t now) {
+            checker.mep(n, payload, lost, host->mep_epoch, now);
         };
         host->error = [&checker, n](const std::string& e) { checker.frames.error("port " + std::to_string(n) + " " + e); };
     }

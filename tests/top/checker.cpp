@@ -97,7 +97,7 @@ bool Checker::blind(unsigned link, uint64_t id) const
     return b.open && id >= b.from && (!b.bounded || id < b.bound);
 }
 
-void Checker::crossing(uint64_t event_id)
+void Checker::crossing(uint64_t event_id, int64_t now)
 {
     for (EventRecordInput& input : builder_.take_until(event_id + 1)) {
         if (!truncation_flagged_)
@@ -108,6 +108,7 @@ void Checker::crossing(uint64_t event_id)
         Expected& e = expected_[id];
         e.input = std::move(input);
         e.falsified = falsified;
+        e.crossed = now;
         ++expected_total_;
         last_id_ = id;
         if (unsent_.find(id) == unsent_.end())
@@ -184,7 +185,7 @@ void Checker::restart_sequence(unsigned host)
     hosts_[host].part_length = 0;
 }
 
-void Checker::mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch)
+void Checker::mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch, int64_t now)
 {
     HostStream& stream = hosts_[host];
     const std::string where = "host " + std::to_string(host) + " MEP";
@@ -229,7 +230,7 @@ void Checker::mep(unsigned host, const std::vector<uint8_t>& payload, bool lost,
             stream.part_lost = stream.part_lost || lost;
             position += take;
             if (stream.part.size() == stream.part_length) {
-                record(stream.part.data(), stream.part.size(), stream.part_lost, host);
+                record(stream.part.data(), stream.part.size(), stream.part_lost, host, now);
                 stream.part.clear();
                 stream.part_length = 0;
             }
@@ -252,12 +253,12 @@ void Checker::mep(unsigned host, const std::vector<uint8_t>& payload, bool lost,
             stream.part_lost = lost;
             break;
         }
-        record(payload.data() + position, length, lost, host);
+        record(payload.data() + position, length, lost, host, now);
         position += length;
     }
 }
 
-void Checker::record(const uint8_t* data, size_t size, bool lost, unsigned host)
+void Checker::record(const uint8_t* data, size_t size, bool lost, unsigned host, int64_t now)
 {
     const uint64_t id = get_word(data) & 0xFFFFFFFFFFULL;
     record_bytes_ += size;
@@ -280,6 +281,9 @@ void Checker::record(const uint8_t* data, size_t size, bool lost, unsigned host)
         ++lost_;
     } else if (++e.copies > 1) {
         lossless.error(name + ": received " + std::to_string(e.copies) + " times");
+    } else {
+        e.arrived = now;
+        e.host = host;
     }
 
     EventRecordInput input = e.input;
@@ -417,6 +421,64 @@ void Checker::finish(std::vector<CheckResult>& results)
                                       std::to_string(tolerated_missing) + " absent where the scenario allows"));
     results.push_back(meps.result(""));
     results.push_back(frames.result(""));
+    if (deliver_)
+        delivery_check(results);
+}
+
+// =============================================================================
+// Delivery time
+// =============================================================================
+
+void Checker::deliver_within(uint64_t from, int64_t limit)
+{
+    deliver_ = true;
+    deliver_from_ = from;
+    deliver_limit_ = limit;
+}
+
+// Events lost on the wire by the scenario, or allowed to be absent, are
+// left out. A run without a single event to check fails.
+void Checker::delivery_check(std::vector<CheckResult>& results)
+{
+    auto us = [](int64_t ps) {
+        char text[24];
+        std::snprintf(text, sizeof text, "%.1f", static_cast<double>(ps) / 1e6);
+        return std::string(text);
+    };
+
+    unsigned checked = 0;
+    int64_t slowest = -1;
+    uint64_t slowest_id = 0;
+    std::array<unsigned, 4> by_host{};
+    for (auto it = expected_.lower_bound(deliver_from_); it != expected_.end(); ++it) {
+        const Expected& e = it->second;
+        if (e.lost || tolerated(it->first))
+            continue;
+        ++checked;
+        if (e.copies == 0) {
+            delivery.error(event_text(it->first) + " never arrived, due " + us(deliver_limit_) +
+                           " us after its crossing");
+            continue;
+        }
+        const int64_t took = e.arrived - e.crossed;
+        ++by_host[e.host & 3];
+        if (took > slowest) {
+            slowest = took;
+            slowest_id = it->first;
+        }
+        if (took > deliver_limit_)
+            delivery.error(event_text(it->first) + " reached host " + std::to_string(e.host) + " " + us(took) +
+                           " us after its crossing, limit " + us(deliver_limit_) + " us");
+    }
+    if (checked == 0)
+        delivery.error("no expected event from " + event_text(deliver_from_) + " on, so the check cannot decide");
+
+    std::string summary = std::to_string(checked) + " events from " + event_text(deliver_from_) + " on";
+    if (slowest >= 0)
+        summary += ", slowest " + event_text(slowest_id) + " after " + us(slowest) + " us, received by hosts 0 to 3: " +
+                   std::to_string(by_host[0]) + " " + std::to_string(by_host[1]) + " " + std::to_string(by_host[2]) +
+                   " " + std::to_string(by_host[3]);
+    results.push_back(delivery.result(summary));
 }
 
 }  // namespace tb

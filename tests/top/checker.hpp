@@ -48,7 +48,7 @@ public:
     // Expectations from the front ends
     void fragment(const SentFragment& sent);
     void calibration(uint64_t event_id) { builder_.mark_calibration(event_id); }
-    void crossing(uint64_t event_id);
+    void crossing(uint64_t event_id, int64_t now = 0);
     void sent(unsigned link, uint64_t event_id);
     void tolerate(uint64_t from, uint64_t to) { tolerated_.push_back({from, to}); }
     void flag_truncation(bool expected) { truncation_flagged_ = expected; }
@@ -65,7 +65,11 @@ public:
     void falsify(const std::string& kind);
 
     // MEPs seen on the wire, lost when they never reached the host
-    void mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch);
+    void mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch, int64_t now = 0);
+
+    // Every expected event from this one on must reach a host within the
+    // limit (in ps) after its crossing ends
+    void deliver_within(uint64_t from, int64_t limit);
     void restart_sequence(unsigned host);
     uint32_t next_sequence(unsigned host) const { return next_sequence_[host]; }
 
@@ -78,6 +82,7 @@ public:
     Check lossless{"every event exactly once"};
     Check meps{"MEP headers"};
     Check frames{"Ethernet, IPv4 and UDP"};
+    Check delivery{"delivery time"};
 
     uint64_t expected() const { return expected_total_; }
     uint64_t received() const { return received_; }
@@ -92,6 +97,9 @@ private:
         bool lost = false;
         bool taken = false;
         bool falsified = false;
+        int64_t crossed = 0;
+        int64_t arrived = -1;
+        unsigned host = 0;
     };
 
     struct HostStream {
@@ -111,7 +119,8 @@ private:
     bool tolerated(uint64_t id) const;
     bool blind(unsigned link, uint64_t id) const;
     bool flagged_missing(const Expected& e, const uint8_t* data, size_t size, uint16_t& links) const;
-    void record(const uint8_t* data, size_t size, bool lost, unsigned host);
+    void record(const uint8_t* data, size_t size, bool lost, unsigned host, int64_t now);
+    void delivery_check(std::vector<CheckResult>& results);
     std::string describe(const std::vector<uint8_t>& expected, const uint8_t* data, size_t size) const;
 
     size_t mep_bytes_;
@@ -136,6 +145,9 @@ private:
     uint64_t last_id_ = 0;
     uint64_t next_source_id_ = 0;
     bool falsify_next_ = false;
+    bool deliver_ = false;
+    uint64_t deliver_from_ = 0;
+    int64_t deliver_limit_ = 0;
 };
 
 }  // namespace tb

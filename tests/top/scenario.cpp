@@ -97,7 +97,21 @@ std::string read_scenario(const std::string& path, Scenario& s)
             a.time_us = value;
             a.words.assign(w.begin() + 2, w.end());
             a.line = number_line;
-            s.actions.push_back(a);
+            if (a.words[0] != "repeat") {
+                s.actions.push_back(a);
+                continue;
+            }
+
+            // one step at COUNT times, PERIOD apart
+            double count = 0.0, period = 0.0;
+            if (a.words.size() < 4 || !number(a.words[1], count) || !number(a.words[2], period) || count < 1.0 ||
+                count != static_cast<double>(static_cast<unsigned>(count)) || period <= 0.0 || a.words[3] == "repeat")
+                return where + "cannot read '" + line + "'";
+            a.words.erase(a.words.begin(), a.words.begin() + 3);
+            for (unsigned n = 0; n < static_cast<unsigned>(count); ++n) {
+                a.time_us = value + n * period;
+                s.actions.push_back(a);
+            }
         } else {
             return where + "cannot read '" + line + "'";
         }

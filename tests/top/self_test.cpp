@@ -4,6 +4,7 @@
 
 #include "checker.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <functional>
 #include <string>
@@ -17,12 +18,20 @@ namespace {
 constexpr uint16_t kHostEpoch = 1;
 constexpr uint8_t kSource     = 0x21;
 
+constexpr int64_t kCrossingPs   = 25000;
+constexpr int64_t kDeliveryPs   = 100000000;
+
 // Model traffic for 2,000 crossings, packed into MEPs by the
 // model's packer and offered to a fresh checker. fault may alter the MEPs.
+// With a delay, the MEPs arrive that long after the last crossing and the
+// events of the second half must arrive within 100 us of theirs.
 bool run_case(const std::string& name, bool expect_pass,
-              const std::function<void(std::deque<Mep>&)>& fault, unsigned& passed, unsigned& failed)
+              const std::function<void(std::deque<Mep>&)>& fault, unsigned& passed, unsigned& failed,
+              int64_t delay = -1)
 {
     Checker checker(kMepDefaultBytes, kSource);
+    if (delay >= 0)
+        checker.deliver_within(extended_id(1, 1000), kDeliveryPs);
 
     TrafficConfig traffic;
     traffic.seed = 5;
@@ -50,7 +59,7 @@ bool run_case(const std::string& name, bool expect_pass,
         }
         if (n == 50)
             checker.calibration(id);
-        checker.crossing(id);
+        checker.crossing(id, static_cast<int64_t>(n + 1) * kCrossingPs);
     }
 
     PackerConfig config;
@@ -66,7 +75,7 @@ bool run_case(const std::string& name, bool expect_pass,
     std::deque<Mep> meps = packer.closed();
     fault(meps);
     for (const Mep& mep : meps)
-        checker.mep(mep.host, mep.bytes, false, kHostEpoch);
+        checker.mep(mep.host, mep.bytes, false, kHostEpoch, 2000 * kCrossingPs + std::max<int64_t>(delay, 0));
 
     std::vector<CheckResult> results;
     checker.finish(results);
@@ -102,6 +111,10 @@ void self_test(unsigned& passed, unsigned& failed)
 
     run_case("record count off by one", false, [](std::deque<Mep>& meps) { meps[2].bytes[11] += 1; }, passed,
              failed);
+
+    run_case("delivery in time", true, [](std::deque<Mep>&) {}, passed, failed, 60 * 1000000);
+
+    run_case("delivery late", false, [](std::deque<Mep>&) {}, passed, failed, 90 * 1000000);
 }
 
 }  // namespace tb
