@@ -142,11 +142,19 @@ timing budgets do not close from what is known. All are in the known issues belo
   to 1.13 hits per cycle per plane (review finding A1).
 - **A stopped host is recognized only through the starvation time**, 100 ms
   at its reset value, so a long record waits that long for a host that stopped
-  granting before its rest is discarded. A host holding about 123 short MEPs
-  that stops granting still stops the packer, because a part is pushed only
-  while the host's MEP queue has room. A host that becomes unusable between
-  its MEP opening and the record's first word gets a MEP holding only the
-  record header, with flag 4 set.
+  granting before its rest is discarded. Until then a host holding a full MEP
+  queue (about 124 MEPs) also holds a long record's later parts, and with them the
+  packer, for every host. Once the host is skipped, the parts not yet queued
+  are given up and their bank words returned (`tb_store_stopped_queue`). The
+  queue depth is not given in the specification, and the words returned are
+  not read back by the test. A host that becomes unusable between its MEP
+  opening and the record's first word gets a MEP holding only the record
+  header, with flag 4 set.
+- **A host that resumes after a given-up long record is not tested.** The
+  reference model's MEP parser refuses a MEP that does not continue a record
+  left unfinished, although the specification (Section 6.2) lets the host
+  drop such a record, so `tb_store_stopped_queue` and `tb_store_discard` keep
+  host 2 stopped and do not check the flag 4 of its last queued part.
 - **Throttle with one usable bank** is raised whenever that bank holds data,
   because its whole-MEP room (at most 3,988 words) is below the 4,096-word
   reserve; it falls when the bank drains. The reserve case of the throttle
@@ -172,9 +180,10 @@ timing budgets do not close from what is known. All are in the known issues belo
   restarted alone needs the hub to be configured again. A fragment that
   reaches its decoder 65,536 crossings after its crossing is extended one
   wrap too late.
-- **Counters and records with open questions.** A late window drop for an
-  already closed event is probably counted in `LATE` as well as in `DROPS`
-  cause 4 (not read back). `BAD_TYPE` never counts, because port 0 drops such
+- **Counters and records with open questions.** A window drop for an event
+  still open, whose record must flag the link as dropped, is not exercised
+  (`tb_late_window` sends its window drops 9,000 crossings behind, long after
+  their events closed). `BAD_TYPE` never counts, because port 0 drops such
   requests first. A record of an event closed incomplete before any of its
   fragments was claimed has no plane and no dropped fragment, which the
   reference model's parser refuses. A link that realigns late is flagged
@@ -195,8 +204,13 @@ timing budgets do not close from what is known. All are in the known issues belo
 - **A minimum fragment takes 26 decoder cycles**, against 27.5 cycles
   between such fragments at full link load.
 - **Training after configuration takes about 14 ms**, because one trainer
-  per plane scans its four links one after another; the power-up test does
-  not reach training.
+  per plane scans its four links one after another; the Icarus power-up test
+  does not reach training. A scan that the link reset interrupts starts again
+  from its first tap. The trainer joins the error-free taps at the top and
+  bottom of its 128-tap range into one window, while a bit cell spans about
+  125 taps at the assumed 25 ps step, so a window split by the wrap has its
+  centre about 1.5 taps off. The eye-centre check (`tb_eye_centre`) applies
+  the trainer's own rule and cannot see that offset.
 - **Line coverage is 87.00%** (4,630 of 5,264 lines) over the CI scenarios
   on commit 820c05e (`make tb-coverage`), under the 90% a release needs.
 - **Full load and the dense profile are not lossless.** On commit 820c05e
