@@ -488,3 +488,48 @@ was written, so no routed figure exists yet, and seed 3 of run 7 still had
 
 The estimates are not routed figures. Whether the plane copy closes
 clk_link at 160 MHz is still open.
+
+10 Run 9, Commit 37a3f0e on Four Seeds
+======================================
+
+Run 9 placed commit 37a3f0e, whose RTL equals that of run 8, with ``make
+pnr-seeds`` on seeds 1 to 4 side by side, on a new machine of 15 cores. All
+four seeds were placed in about 17 minutes. After about two hours of routing
+they still had 65,797 (seed 2) to 138,450 (seed 1) arcs left, and they were
+stopped to free their cores for run 10, so run 9 has no routed figure. The
+estimates after placement are listed below. Seed 2 gives 105.55 MHz on
+clk_link here, against 90.71 MHz in run 8 on the same RTL and seed, so the
+synthesis of this machine does not give the netlist of run 8.
+
+.. table:: Run 9 placement estimates
+
+   ========  ========  ==========  ==========  ==========  ==========
+   Clock     Required  Seed 1      Seed 2      Seed 3      Seed 4
+   ========  ========  ==========  ==========  ==========  ==========
+   clk_core  80 MHz    54.76 MHz   61.49 MHz   52.92 MHz   63.80 MHz
+   clk_link  160 MHz   72.72 MHz   105.55 MHz  79.53 MHz   91.74 MHz
+   clk_eth   125 MHz   80.17 MHz   89.07 MHz   85.35 MHz   83.44 MHz
+   ========  ========  ==========  ==========  ==========  ==========
+
+11 Run 10, the Stopped-Queue, Late-Count and Eye-Scan Mends
+===========================================================
+
+Run 10 places commit be71482, whose RTL and constraints equal those of
+a85ec4b: the mends of the long record behind a full MEP queue, of window
+drops in ``LATE`` and of the eye scan during the link reset
+(``runs/tb/queue_late_eye.rst``). It packs into 75,320 of 83,640 LUT slots
+(90.1%), 496 more than commit ac6504e. ``make pnr-seeds`` placed seeds 1 to
+4 with router1, as committed. Seeds 1 and 2 were also placed with
+``--router router2`` and otherwise the same command, outside the make
+targets, to see whether the negotiated router finishes sooner at this fill.
+``placement_run10_seed1.png`` shows the cells per tile of seed 1.
+
+.. table:: Run 10 placement estimates
+
+   ========  ========  ==========  ==========  ==========  ==========
+   Clock     Required  Seed 1      Seed 2      Seed 3      Seed 4
+   ========  ========  ==========  ==========  ==========  ==========
+   clk_core  80 MHz    54.49 MHz   66.66 MHz   61.57 MHz   59.72 MHz
+   clk_link  160 MHz   83.65 MHz   104.87 MHz  94.43 MHz   106.95 MHz
+   clk_eth   125 MHz   88.23 MHz   94.28 MHz   79.42 MHz   94.17 MHz
+   ========  ========  ==========  ==========  ==========  ==========

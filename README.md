@@ -56,8 +56,8 @@ redone when the content of its inputs changes.
 
 Each figure names the run that made it. The pin, unit, testbench, power-up,
 reset-check, planted-bug and pack figures below were measured on commit
-ac6504e, where `make test` passed on a clean clone in 7 minutes 41 seconds
-with the listed misses below. The out-of-context and model figures come
+a85ec4b, where `.ci/run` passed on a clean clone in 15 minutes 11 seconds,
+beside six place-and-route runs, with the listed misses below. The out-of-context and model figures come
 from the run records under `runs/`, made on the unit versions those records
 describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 
@@ -78,15 +78,15 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 | Encoder out of context | 119 to 130 MHz on seeds 1 to 3 | `runs/encoder/area.rst` |
 | Control unit and core register slave | 106.10 to 111.72 MHz clk_ctrl (83), 109.21 and 112.30 MHz clk_core (107) | `runs/control/small_faults.rst` |
 | Timing loss to local clock | about 650 ns worst case (1 us allowed) | `runs/timing/timing.rst` |
-| Unit testbenches | 11 testbenches, 13,760,467 checks pass, 23 checks in 2 listed misses | `make unit` |
+| Unit testbenches | 11 testbenches, 13,760,539 checks pass, 23 checks in 2 listed misses | `make unit` |
 | Reference traffic at 80% load | 10 ms, all 160,185 records bit for bit | `make tb-long` on commit 820c05e, `runs/tb/long_runs.rst` |
-| Top-level testbench | 31 of 31 CI scenarios pass (177 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
+| Top-level testbench | 34 of 34 CI scenarios pass (198 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
 | Power-up from the pins | register open answered 51.6 us after power-up in Icarus, 2,175 clock model checks pass | `make powerup`, `runs/timing/simulation_models.rst` |
 | Registers loaded under a reset | 18,404 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
-| Documents | 40 of 40 parse without a warning | `make doc-check` |
+| Documents | 41 of 41 parse without a warning | `make doc-check` |
 | Planted bugs | 6 of 6 caught | `make mutants`, `doc/verification.rst` |
-| Fit on the device | 74,824 of 83,640 LUT slots (89.5%), 51,116 flip-flops, 167 of 208 DP16KD | `make pack` |
-| CI time | 7 minutes 41 seconds on a clean clone | `.ci/run` |
+| Fit on the device | 75,320 of 83,640 LUT slots (90.1%), 51,191 flip-flops, 167 of 208 DP16KD | `make pack` |
+| CI time | 15 minutes 11 seconds on a clean clone, beside six place-and-route runs (7 minutes 41 seconds on commit ac6504e on an idle machine) | `.ci/run` |
 
 ### Open
 
@@ -94,7 +94,7 @@ The design does not yet meet every clock on the full device: the routed
 placement of run 7 (commit a7bf67f, seed 2) met clk_core at 81.22 MHz and
 clk_eth at 142.57 MHz but reached 119 to 122 MHz on clk_link against 160,
 with no hold violation reported, and seed 1 of the same run also missed
-clk_eth at 123.11 MHz. The design is 66,419 LUTs (LUT4 plus two per CCU2C)
+clk_eth at 123.11 MHz. The design is 66,811 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
 coverage is 87% against the 90% a release needs, full load for 1 ms and the
@@ -124,10 +124,10 @@ timing budgets do not close from what is known. All are in the known issues belo
   with the link FIFO head stage 192.79 and 197.71 MHz on clk_link against
   213 (`runs/pnr/full_place_route.rst`, Section 6).
 - **The whole design is over its LUT and block RAM budgets.** Synthesis of
-  commit ac6504e gives 55,203 LUT4 and 5,608 CCU2C (66,419 LUTs counting two
+  commit a85ec4b gives 55,575 LUT4 and 5,618 CCU2C (66,811 LUTs counting two
   per carry cell) against the 52,800 of the requirements, and 167 DP16KD
-  against 144; it packs into 74,824 of the device's 83,640 LUT slots (89.5%). Every
-  unit above its share grew again with the mends of this round: the packer
+  against 144; it packs into 75,320 of the device's 83,640 LUT slots
+  (90.1%). Every unit above its share grew with the earlier mends: the packer
   to 3,071 LUTs (share 2,500), the plane lane to 2,467 (aligner share), the
   aligner to 3,214 after the late-realignment flags (+723).
 - **The largest event is slow.** The plane lane labels a plane of 4,096
@@ -211,8 +211,8 @@ timing budgets do not close from what is known. All are in the known issues belo
   125 taps at the assumed 25 ps step, so a window split by the wrap has its
   centre about 1.5 taps off. The eye-centre check (`tb_eye_centre`) applies
   the trainer's own rule and cannot see that offset.
-- **Line coverage is 87.00%** (4,630 of 5,264 lines) over the CI scenarios
-  on commit 820c05e (`make tb-coverage`), under the 90% a release needs.
+- **Line coverage is 87.00%** (4,670 of 5,319 lines) over the CI scenarios
+  on commit a85ec4b (`make tb-coverage`), under the 90% a release needs.
 - **Full load and the dense profile are not lossless.** On commit 820c05e
   (`make tb-long`, `runs/tb/long_runs.rst`, Section 4) the reference traffic
   at 80% load passed for 10 ms with all 160,185 records bit for bit, but 1 ms
