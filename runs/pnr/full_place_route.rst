@@ -533,3 +533,36 @@ targets, to see whether the negotiated router finishes sooner at this fill.
    clk_link  160 MHz   83.65 MHz   104.87 MHz  94.43 MHz   106.95 MHz
    clk_eth   125 MHz   88.23 MHz   94.28 MHz   79.42 MHz   94.17 MHz
    ========  ========  ==========  ==========  ==========  ==========
+
+Neither router2 run converged. The overused wires fell to a least of 25,091
+(seed 1, iteration 8) and 22,083 (seed 2, iteration 9) and then rose at every
+iteration, to 39,671 after iteration 15 and 47,754 after iteration 18, when
+both were stopped about 50 minutes after placement. router2 is therefore
+not taken into the flow.
+
+.. table:: router2 overused wires by iteration
+
+   ====  ========  ========  ========  ========  ========  ========
+   Seed  Iter. 1   Iter. 4   Iter. 8   Iter. 9   Iter. 12  Iter. 15
+   ====  ========  ========  ========  ========  ========  ========
+   1     110,133   35,480    25,091    25,490    30,477    39,671
+   2     112,708   36,456    22,270    22,083    25,545    34,703
+   ====  ========  ========  ========  ========  ========  ========
+
+The router1 seeds were still routing when this record was written, about
+140 minutes after placement, so run 10 has no routed figure and no hold
+report. Their last progress lines are listed below. Seeds 2 and 4 had
+gained fewer than 2,300 arcs in the last 20 minutes, and seeds 1 and 3 had
+stayed above 210,000 arcs throughout. No ECO was made, so run 10 is the whole layout of the
+mended RTL.
+
+.. table:: Run 10 router1 state when recorded
+
+   ====  ============  =================
+   Seed  Arcs left     Router time
+   ====  ============  =================
+   1     213,073       8,584 s
+   2     48,002        8,149 s
+   3     235,142       8,269 s
+   4     29,816        8,549 s
+   ====  ============  =================

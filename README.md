@@ -90,11 +90,13 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 
 ### Open
 
-The design does not yet meet every clock on the full device: the routed
-placement of run 7 (commit a7bf67f, seed 2) met clk_core at 81.22 MHz and
-clk_eth at 142.57 MHz but reached 119 to 122 MHz on clk_link against 160,
-with no hold violation reported, and seed 1 of the same run also missed
-clk_eth at 123.11 MHz. The design is 66,811 LUTs (LUT4 plus two per CCU2C)
+The design does not yet meet every clock on the full device. The current
+RTL (run 10, commit be71482, equal in RTL to a85ec4b) has been placed on four
+seeds, but no seed finished routing before this README was written (see the
+known issues). The last routed placement, run 7 (commit a7bf67f, seed 2),
+met clk_core at 81.22 MHz and clk_eth at 142.57 MHz but reached 119 to 122
+MHz on clk_link against 160, with no hold violation reported, and seed 1 of
+the same run also missed clk_eth at 123.11 MHz. The design is 66,811 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
 144. The largest event takes about 470 us to reach the packer, line
 coverage is 87% against the 90% a release needs, full load for 1 ms and the
@@ -103,6 +105,18 @@ timing budgets do not close from what is known. All are in the known issues belo
 
 ## Known issues
 
+- **The current RTL has no routed placement.** Run 10 (commit be71482,
+  whose RTL equals that of a85ec4b) packs into 90.1% of the LUT slots and
+  was placed on seeds 1 to 4 in about 20 minutes, with clk_link estimated at
+  83.65 to 106.95 MHz after placement, against 72.72 to 105.55 MHz for the
+  same seeds of run 9 (commit 37a3f0e) and 70.80 to 83.22 MHz in run 7
+  (`runs/pnr/full_place_route.rst`, Sections 10 and 11). After about 140
+  minutes of routing, when this README was written, its seeds still had
+  29,816 (seed 4) to 235,142 (seed 3) arcs left, with seeds 2 and 4
+  gaining little, all four seeds of run 9 had been stopped with 65,797 to
+  138,450 arcs left after about two hours, and router2 on seeds 1 and 2 did
+  not converge. Neither the clocks nor hold of the current RTL are known,
+  and the release rule is not met.
 - **The whole design misses clk_link on the device.** Run 7 (commit
   a7bf67f, seed 2, static placer) met every clock but clk_link: clk_core
   81.22 MHz (80 required), clk_eth 142.57 MHz (125), clk_link 122.09 MHz
@@ -116,8 +130,8 @@ timing budgets do not close from what is known. All are in the known issues belo
   reset (Section 8); run 8 of that commit on seed 2 had not finished
   routing when the record was written (Section 9). Run 6 (commit 3150583) had missed clk_core (72.95 MHz) on the
   link FIFO's unregistered block RAM output, which now goes through a
-  flip-flop head stage. At 89.5% LUT fill, routing a seed takes 25 to over 75
-  minutes.
+  flip-flop head stage. At 89.5% LUT fill, routing a seed took 25 to over 75
+  minutes, and at 90.1% (run 10) no seed finished within about 140 minutes.
 - **Units below their out-of-context margin.** The Ethernet port reaches
   156.54 to 165.40 MHz on clk_eth against 167 (`runs/common/reset_loads.rst`,
   Section 4; 154.56 to 176.96 before the reset mend), and the plane receiver
