@@ -48,7 +48,7 @@ public:
     // Expectations from the front ends
     void fragment(const SentFragment& sent);
     void calibration(uint64_t event_id) { builder_.mark_calibration(event_id); }
-    void crossing(uint64_t event_id, int64_t now = 0);
+    void crossing(uint64_t event_id, int64_t now);
     void sent(unsigned link, uint64_t event_id);
     void tolerate(uint64_t from, uint64_t to) { tolerated_.push_back({from, to}); }
     void flag_truncation(bool expected) { truncation_flagged_ = expected; }
@@ -65,7 +65,7 @@ public:
     void falsify(const std::string& kind);
 
     // MEPs seen on the wire, lost when they never reached the host
-    void mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch, int64_t now = 0);
+    void mep(unsigned host, const std::vector<uint8_t>& payload, bool lost, uint16_t host_epoch, int64_t now);
 
     // Every expected event from this one on must reach a host within the
     // limit (in ps) after its crossing ends
