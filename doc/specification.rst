@@ -1079,6 +1079,15 @@ all four regions.
    rec_last        out  1      last word of the plane record
    ==============  ===  =====  ==============================================
 
+The packer takes each plane's record words into a queue of its own of 512
+words, whose ``rec_ready`` depends only on the queue's count. The record
+stage reads the queues in event order and, inside an event, in plane order,
+one word per cycle. An encoder can therefore write the records of later
+events while the stage takes another plane, and the four encoders work side
+by side. The MEP builder issues one store word per cycle, so a one-hit
+event (a header word and one record word) takes two cycles, which allows 40
+million events a second at 80 MHz.
+
 13.6 Aligner to Packer
 ----------------------
 

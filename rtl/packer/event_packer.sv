@@ -133,6 +133,35 @@ module event_packer #(
     logic        long_active;
     logic        long_resync;
 
+    // -------------------------------------------------------------------------
+    // Plane record queues
+    // -------------------------------------------------------------------------
+
+    // One queue per plane lets every encoder write ahead of the event whose
+    // records the stage is taking.
+    logic [3:0]       queued_valid;
+    logic [3:0]       queued_ready;
+    logic [3:0][63:0] queued_data;
+    logic [3:0][3:0]  queued_bytes;
+    logic [3:0]       queued_last;
+
+    for (genvar plane = 0; plane < 4; plane++) begin : queues
+        packer_record_queue queue (
+            .clk_core   (clk_core),
+            .rst_core_n (rst_core_n),
+            .in_valid   (rec_valid[plane]),
+            .in_ready   (rec_ready[plane]),
+            .in_data    (rec_data[plane]),
+            .in_bytes   (rec_bytes[plane]),
+            .in_last    (rec_last[plane]),
+            .out_valid  (queued_valid[plane]),
+            .out_ready  (queued_ready[plane]),
+            .out_data   (queued_data[plane]),
+            .out_bytes  (queued_bytes[plane]),
+            .out_last   (queued_last[plane])
+        );
+    end
+
     packer_stage stage (
         .clk_core         (clk_core),
         .rst_core_n       (rst_core_n),
@@ -146,11 +175,11 @@ module event_packer #(
         .event_dropped    (event_dropped),
         .event_truncated  (event_truncated),
         .event_resync     (event_resync),
-        .rec_valid        (rec_valid),
-        .rec_ready        (rec_ready),
-        .rec_data         (rec_data),
-        .rec_bytes        (rec_bytes),
-        .rec_last         (rec_last),
+        .rec_valid        (queued_valid),
+        .rec_ready        (queued_ready),
+        .rec_data         (queued_data),
+        .rec_bytes        (queued_bytes),
+        .rec_last         (queued_last),
         .capacity         (capacity),
         .mep_room         (mep_room),
         .ring_write       (ring_write),
