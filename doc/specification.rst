@@ -1028,15 +1028,19 @@ released without being read.
    forward_valid    out  2      lanes holding a hit, lane 0 the earlier hit
    forward_ready    in   1      both lanes taken
    forward_addr0/1  out  17     region hit address
+   forward_last     out  1      last beat of the fragment
    read_start       in   1      pulse, stream the next fragment backward
    read_valid       out  2      lanes holding a hit, lane 0 the later hit
    read_ready       in   1      both lanes taken
    read_addr0/1     out  17     region hit address
+   read_last        out  1      last beat of the fragment
    read_release     in   1      pulse, free the oldest claimed fragment
    ===============  ===  =====  ===========================================
 
 Within a port, lane 1 holds a hit only when lane 0 does, and the last beat
-of a fragment with an odd hit count holds one hit.
+of a fragment with an odd hit count holds one hit. The lane finds the end of
+each fragment by its last-beat mark, so that neither feeder waits for the
+first beat of the other port before it takes beats.
 
 13.4 Plane Lane to Tree Encoder
 -------------------------------

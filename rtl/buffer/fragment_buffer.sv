@@ -42,6 +42,7 @@ module fragment_buffer (
     input  logic        forward_ready,
     output logic [16:0] forward_addr0,
     output logic [16:0] forward_addr1,
+    output logic        forward_last,
 
     // backward port
     input  logic        read_start,
@@ -49,6 +50,7 @@ module fragment_buffer (
     input  logic        read_ready,
     output logic [16:0] read_addr0,
     output logic [16:0] read_addr1,
+    output logic        read_last,
     input  logic        read_release
 );
 
@@ -519,6 +521,7 @@ module fragment_buffer (
         if (forward_issued) begin
             forward_addr0 <= read_data[16:0];
             forward_addr1 <= read_data[34:18];
+            forward_last  <= !forward_more;
         end
     end
 
@@ -626,6 +629,12 @@ module fragment_buffer (
             read_addr0 <= backward_paired && !backward_straddle ? read_data[34:18] : spare;
         if (backward_paired)
             read_addr1 <= backward_straddle ? read_data[34:18] : read_data[16:0];
+
+        // The last beat of an odd fragment is its flush from spare
+        if (backward_paired)
+            read_last <= !backward_more && !backward_straddle;
+        else if (backward_flush_now)
+            read_last <= 1'b1;
     end
 
 endmodule

@@ -18,11 +18,13 @@ module plane_lane (
     output logic [3:0]       forward_ready,
     input  logic [3:0][16:0] forward_addr0,
     input  logic [3:0][16:0] forward_addr1,
+    input  logic [3:0]       forward_last,
     output logic [3:0]       read_start,
     input  logic [3:0][1:0]  read_valid,
     output logic [3:0]       read_ready,
     input  logic [3:0][16:0] read_addr0,
     input  logic [3:0][16:0] read_addr1,
+    input  logic [3:0]       read_last,
     output logic [3:0]       read_release,
 
     // plane lane to the tree encoder
@@ -85,27 +87,14 @@ module plane_lane (
     // item it serves next is read from a register.
     logic [3:0]       port_on;
     logic [3:0][1:0]  port_item;
-    logic [3:0]       port_live;
     logic [3:0]       forward_done;
     logic [3:0]       backward_done;
-    logic [3:0]       first_known;
-    logic [3:0]       last_known;
-    logic [3:0][16:0] first_addr;
-    logic [3:0][16:0] last_addr;
     logic [2:0]       users [4][4];
     logic [3:0][1:0]  users_head;
     logic [3:0][2:0]  users_count;
     logic [3:0]       owner_on;
     logic [3:0][1:0]  owner;
     logic [3:0]       owner_present;
-    logic [3:0]       forward_head;
-    logic [3:0]       read_head;
-
-    for (genvar k = 0; k < 4; k++) begin : g_head
-        assign forward_head[k] = forward_valid[k][0];
-        assign read_head[k]    = read_valid[k][0];
-    end
-
     logic [3:0]       users_push;
     logic [3:0]       users_pop;
 
@@ -131,8 +120,8 @@ module plane_lane (
     // =========================================================================
 
     // Forward beats wait in two beat registers and leave one hit per cycle.
-    // A beat is compared with the fragment's last hit in the cycle after it
-    // is taken, off the path from the ports, and only then handed on.
+    // The buffer marks the last beat of each fragment, and the mark is used
+    // in the cycle after the take, off the path from the ports.
     logic [1:0]  feed_item;
     logic        feed_loaded;
     logic [3:0]  feed_left;
@@ -144,15 +133,12 @@ module plane_lane (
     logic [1:0]  take_valid;
     logic [16:0] take_addr0;
     logic [16:0] take_addr1;
+    logic        take_last;
 
     logic        check_on;
     logic        check_slot;
     logic [1:0]  check_region;
     logic        check_final;
-    logic        check_two;
-    logic [16:0] check_addr0;
-    logic [16:0] check_addr1;
-    logic [16:0] check_last;
     logic        check_end;
     logic [3:0]  check_left;
 
@@ -176,14 +162,13 @@ module plane_lane (
 
     assign feed_item   = queue_head + feed_offset[1:0];
     assign feed_ready  = feed_loaded && feed_left != 4'd0 && port_on[feed_region]
-                         && port_item[feed_region] == feed_item && last_known[feed_region]
-                         && !held_busy[held_write];
+                         && port_item[feed_region] == feed_item && !held_busy[held_write];
     assign take_valid  = forward_valid[feed_region];
     assign take_addr0  = forward_addr0[feed_region];
     assign take_addr1  = forward_addr1[feed_region];
+    assign take_last   = forward_last[feed_region];
     assign feed_take   = feed_ready && take_valid[0];
 
-    assign check_end   = check_addr0 == check_last || check_two && check_addr1 == check_last;
     assign check_left  = feed_left & ~(4'd1 << check_region);
 
     always_comb begin
@@ -241,10 +226,7 @@ module plane_lane (
         check_slot   <= held_write;
         check_region <= feed_region;
         check_final  <= feed_final;
-        check_two    <= take_valid[1];
-        check_addr0  <= take_addr0;
-        check_addr1  <= take_addr1;
-        check_last   <= last_addr[feed_region];
+        check_end    <= take_last;
         if (!rst_core_n) begin
             hit_valid  <= 1'b0;
             skid_valid <= 1'b0;
@@ -320,8 +302,8 @@ module plane_lane (
 
     // Backward beats go through a queue of 16, so that a fragment is read
     // out and released ahead of the encoder and the port is free for the
-    // next fragment of its link. As in the forward feeder, the comparison
-    // with the fragment's first hit is made in the cycle after the take.
+    // next fragment of its link. As in the forward feeder, the last-beat
+    // mark is used in the cycle after the take.
     logic [1:0]  back_item;
     logic        back_loaded;
     logic [3:0]  back_left;
@@ -331,6 +313,7 @@ module plane_lane (
     logic [1:0]  back_valid;
     logic [16:0] back_addr0;
     logic [16:0] back_addr1;
+    logic        back_last;
     logic        back_end;
 
     logic [34:0] beats [16];
@@ -345,21 +328,17 @@ module plane_lane (
     logic        bcheck_on;
     logic [3:0]  bcheck_slot;
     logic [1:0]  bcheck_region;
-    logic        bcheck_two;
-    logic [16:0] bcheck_addr0;
-    logic [16:0] bcheck_addr1;
-    logic [16:0] bcheck_first;
     logic [3:0]  bcheck_left;
 
     assign back_item   = queue_head + back_offset[1:0];
     assign back_ready  = back_loaded && back_left != 4'd0 && port_on[back_region]
-                         && port_item[back_region] == back_item && first_known[back_region]
+                         && port_item[back_region] == back_item
                          && beat_tail - beat_head != 4'd15;
     assign back_valid  = read_valid[back_region];
     assign back_addr0  = read_addr0[back_region];
     assign back_addr1  = read_addr1[back_region];
+    assign back_last   = read_last[back_region];
     assign back_take   = back_ready && back_valid[0];
-    assign back_end    = bcheck_addr0 == bcheck_first || bcheck_two && bcheck_addr1 == bcheck_first;
     assign bcheck_left = back_left & ~(4'd1 << bcheck_region);
 
     always_comb begin
@@ -374,10 +353,7 @@ module plane_lane (
             beat_ends[bcheck_slot] <= back_end;
         bcheck_slot   <= beat_tail;
         bcheck_region <= back_region;
-        bcheck_two    <= back_valid[1];
-        bcheck_addr0  <= back_addr0;
-        bcheck_addr1  <= back_addr1;
-        bcheck_first  <= first_addr[back_region];
+        back_end      <= back_last;
     end
 
     assign beat     = beats[beat_head];
@@ -443,7 +419,6 @@ module plane_lane (
             queue_head  <= 2'd0;
             queue_count <= 3'd0;
             port_on     <= 4'd0;
-            port_live   <= 4'd0;
             feed_loaded <= 1'b0;
             feed_offset <= 3'd0;
             back_loaded <= 1'b0;
@@ -474,11 +449,9 @@ module plane_lane (
             // Ports: start, release, first and last hit of each fragment
             for (int k = 0; k < 4; k++) begin
                 users_count[k] <= users_count[k] + {2'd0, users_push[k]} - {2'd0, users_pop[k]};
-                port_live[k] <= port_on[k];
                 if (port_on[k] && forward_done[k] && backward_done[k]) begin
                     read_release[k]                <= 1'b1;
                     port_on[k]                     <= 1'b0;
-                    port_live[k]                   <= 1'b0;
                     item_pending[port_item[k]][k] <= 1'b0;
                     users_head[k]                 <= users_head[k] + 2'd1;
                 end else if (!port_on[k] && owner_on[k]) begin
@@ -489,21 +462,11 @@ module plane_lane (
                         port_item[k]     <= owner[k];
                         forward_done[k]  <= 1'b0;
                         backward_done[k] <= 1'b0;
-                        first_known[k]   <= 1'b0;
-                        last_known[k]    <= 1'b0;
                     end else begin
                         read_release[k]            <= 1'b1;
                         item_pending[owner[k]][k] <= 1'b0;
                         users_head[k]              <= users_head[k] + 2'd1;
                     end
-                end
-                if (port_live[k] && !first_known[k] && forward_head[k]) begin
-                    first_known[k] <= 1'b1;
-                    first_addr[k]  <= forward_addr0[k];
-                end
-                if (port_live[k] && !last_known[k] && read_head[k]) begin
-                    last_known[k] <= 1'b1;
-                    last_addr[k]  <= read_addr0[k];
                 end
             end
 

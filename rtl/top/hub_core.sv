@@ -128,6 +128,7 @@ module hub_core (
     logic [15:0]        forward_start, forward_ready;
     logic [15:0][1:0]   forward_valid;
     logic [15:0][16:0]  forward_addr0, forward_addr1;
+    logic [15:0]        forward_last, read_last;
     logic [15:0]        read_start, read_ready, read_release;
     logic [15:0][1:0]   read_valid;
     logic [15:0][16:0]  read_addr0, read_addr1;
@@ -206,11 +207,13 @@ module hub_core (
             .forward_ready  (forward_ready[link]),
             .forward_addr0  (forward_addr0[link]),
             .forward_addr1  (forward_addr1[link]),
+            .forward_last   (forward_last[link]),
             .read_start     (read_start[link]),
             .read_valid     (read_valid[link]),
             .read_ready     (read_ready[link]),
             .read_addr0     (read_addr0[link]),
             .read_addr1     (read_addr1[link]),
+            .read_last      (read_last[link]),
             .read_release   (read_release[link])
         );
 
@@ -372,11 +375,13 @@ module hub_core (
             .forward_ready   (forward_ready[plane*4 +: 4]),
             .forward_addr0   (forward_addr0[plane*4 +: 4]),
             .forward_addr1   (forward_addr1[plane*4 +: 4]),
+            .forward_last    (forward_last[plane*4 +: 4]),
             .read_start      (read_start[plane*4 +: 4]),
             .read_valid      (read_valid[plane*4 +: 4]),
             .read_ready      (read_ready[plane*4 +: 4]),
             .read_addr0      (read_addr0[plane*4 +: 4]),
             .read_addr1      (read_addr1[plane*4 +: 4]),
+            .read_last       (read_last[plane*4 +: 4]),
             .read_release    (read_release[plane*4 +: 4]),
             .lane_valid      (lane_valid),
             .lane_ready      (lane_ready),

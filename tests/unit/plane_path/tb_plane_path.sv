@@ -77,6 +77,9 @@ module tb_plane_path (
     output logic [12:0]       lane_size
 );
 
+    logic [3:0] forward_last;
+    logic [3:0] read_last;
+
     for (genvar region = 0; region < 4; region++) begin : regions
 
         fragment_buffer buffer (
@@ -113,11 +116,13 @@ module tb_plane_path (
             .forward_ready  (forward_ready[region]),
             .forward_addr0  (forward_addr0[region]),
             .forward_addr1  (forward_addr1[region]),
+            .forward_last   (forward_last[region]),
             .read_start     (read_start[region]),
             .read_valid     (read_valid[region]),
             .read_ready     (read_ready[region]),
             .read_addr0     (read_addr0[region]),
             .read_addr1     (read_addr1[region]),
+            .read_last      (read_last[region]),
             .read_release   (read_release[region])
         );
 
@@ -135,11 +140,13 @@ module tb_plane_path (
         .forward_ready   (forward_ready),
         .forward_addr0   (forward_addr0),
         .forward_addr1   (forward_addr1),
+        .forward_last    (forward_last),
         .read_start      (read_start),
         .read_valid      (read_valid),
         .read_ready      (read_ready),
         .read_addr0      (read_addr0),
         .read_addr1      (read_addr1),
+        .read_last       (read_last),
         .read_release    (read_release),
         .lane_valid      (lane_valid),
         .lane_ready      (lane_ready),
