@@ -44,13 +44,14 @@ const char* profile_name(Profile profile)
     case Profile::reference:         return "reference";
     case Profile::high_multiplicity: return "high-multiplicity";
     case Profile::dense:             return "dense";
+    case Profile::one_hit:           return "one-hit";
     }
     return "unknown";
 }
 
 bool parse_profile(const std::string& text, Profile& profile)
 {
-    for (Profile p : {Profile::reference, Profile::high_multiplicity, Profile::dense}) {
+    for (Profile p : {Profile::reference, Profile::high_multiplicity, Profile::dense, Profile::one_hit}) {
         if (text == profile_name(p)) {
             profile = p;
             return true;
@@ -180,6 +181,17 @@ Crossing TrafficGenerator::next()
             }
         }
         break;
+    case Profile::one_hit: {
+        // Crossing c is counted from the generator's first crossing, not
+        // from the event ID, so the pattern starts with the traffic.
+        const uint64_t c = crossing.number;
+        const unsigned link = static_cast<unsigned>(c % kLinks);
+        if (link < kOneHitLinks) {
+            const unsigned column = (link % kRegions) * 256 + static_cast<unsigned>(c % 256);
+            crossing.planes[link / kRegions].push_back(plane_address(column, static_cast<unsigned>(c % kRows)));
+        }
+        break;
+    }
     }
 
     for (auto& plane : crossing.planes)

@@ -5,6 +5,7 @@
 #include "hubmodel/hubmodel.hpp"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -1045,6 +1046,35 @@ void test_traffic()
     for (const auto& plane : dense_first.planes)
         ten = ten && plane.size() > 60 && plane.size() <= 90;
     check(ten, "dense: ten 3 x 3 clusters in every plane");
+
+    // One-hit pattern, read back through the link of each hit
+    Profile parsed = Profile::reference;
+    check(parse_profile("one-hit", parsed) && parsed == Profile::one_hit, "one-hit profile known by its name");
+    TrafficConfig one;
+    one.profile = Profile::one_hit;
+    one.seed = 3;
+    TrafficGenerator o(one);
+    bool pattern = true;
+    double characters = 0;
+    const uint64_t pattern_crossings = 8 * 512;
+    for (uint64_t c = 0; c < pattern_crossings; ++c) {
+        const Crossing x = o.next();
+        unsigned hits = 0;
+        for (unsigned link = 0; link < kLinks; ++link) {
+            const std::vector<uint32_t> region = region_hits(x.planes[link / kRegions], link % kRegions);
+            hits += static_cast<unsigned>(region.size());
+            characters += static_cast<double>(fragment_characters(region));
+            if (region.empty())
+                continue;
+            pattern = pattern && link == c % 16 && column_of(region.front()) == c % 256 && row_of(region.front()) == c % 512;
+        }
+        pattern = pattern && hits == (c % 16 < 14 ? 1u : 0u);
+    }
+    check(pattern, "one hit: crossing c has exactly one hit when c mod 16 is below 14, on link c mod 16, at column "
+                   "c mod 256 and row c mod 512 of its region");
+    const double one_load = characters / (kLinks * pattern_crossings * (static_cast<double>(kTicksPerCrossing) / kTicksPerSlot));
+    std::printf("      one-hit, eight periods of 512 crossings: link load %.6f\n", one_load);
+    check(std::fabs(one_load - 0.792236) < 1e-6, "one hit: link load matches the recorded value");
 }
 
 void test_front_end_queue()

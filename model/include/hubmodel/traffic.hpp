@@ -29,7 +29,7 @@ constexpr uint32_t region_address(uint32_t plane_addr) { return plane_addr & 0x1
 constexpr uint32_t to_plane_address(unsigned region, uint32_t region_addr) { return (region << 17) | region_addr; }
 constexpr unsigned link_of(unsigned plane, unsigned region) { return plane * 4 + region; }
 
-enum class Profile { reference, high_multiplicity, dense };
+enum class Profile { reference, high_multiplicity, dense, one_hit };
 
 const char* profile_name(Profile profile);
 bool parse_profile(const std::string& text, Profile& profile);
@@ -42,6 +42,9 @@ struct TrafficConfig {
     unsigned burst_period = 0;        // 0 takes 20 (high multiplicity) or 16 (dense)
     unsigned calibration_period = 0;  // 0 for none
 };
+
+// Links that carry the one-hit pattern, the others stay silent
+constexpr unsigned kOneHitLinks = 14;
 
 using PlaneHits = std::array<std::vector<uint32_t>, kPlanes>;
 
