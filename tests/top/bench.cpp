@@ -810,6 +810,11 @@ std::string Bench::configure(const Scenario& s)
     // MEPs close by age within the drain time
     if (!transact(reg::kWrite, reg::kAgeLimit, s.age_limit_us, status, value) || status != reg::done)
         return "age limit register " + hex(reg::kAgeLimit) + " gave status " + std::to_string(status);
+
+    if (s.starve_time_us >= 0 &&
+        (!transact(reg::kWrite, reg::kStarveTime, static_cast<uint32_t>(s.starve_time_us), status, value) ||
+         status != reg::done))
+        return "starvation time register " + hex(reg::kStarveTime) + " gave status " + std::to_string(status);
     return "";
 }
 
@@ -860,7 +865,10 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         return;
     }
     std::string traffic_text;
-    if (traffic.profile == Profile::reference) {
+    if (traffic.profile == Profile::reference && s.mu > 0.0) {
+        traffic.mu = s.mu;
+        traffic_text = "reference profile, mu " + text("%.5f", traffic.mu) + " as set by the case";
+    } else if (traffic.profile == Profile::reference) {
         double low = 0.0, high = 2.0;
         for (int i = 0; i < 14; ++i) {
             traffic.mu = 0.5 * (low + high);
@@ -868,6 +876,8 @@ void Bench::run(const Scenario& s, std::vector<CheckResult>& results)
         }
         traffic.mu = 0.5 * (low + high);
         traffic_text = "reference profile, mu " + text("%.5f", traffic.mu);
+    } else if (traffic.profile == Profile::one_hit) {
+        traffic_text = "one-hit profile, a fixed pattern on links 0 to " + std::to_string(kOneHitLinks - 1);
     } else {
         traffic.burst_period = 16;
         const double offered = measure_load(traffic);

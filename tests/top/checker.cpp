@@ -447,6 +447,7 @@ void Checker::delivery_check(std::vector<CheckResult>& results)
     };
 
     unsigned checked = 0;
+    std::vector<int64_t> delays;
     int64_t slowest = -1;
     uint64_t slowest_id = 0;
     std::array<unsigned, 4> by_host{};
@@ -461,6 +462,7 @@ void Checker::delivery_check(std::vector<CheckResult>& results)
             continue;
         }
         const int64_t took = e.arrived - e.crossed;
+        delays.push_back(took);
         ++by_host[e.host & 3];
         if (took > slowest) {
             slowest = took;
@@ -478,6 +480,19 @@ void Checker::delivery_check(std::vector<CheckResult>& results)
         summary += ", slowest " + event_text(slowest_id) + " after " + us(slowest) + " us, received by hosts 0 to 3: " +
                    std::to_string(by_host[0]) + " " + std::to_string(by_host[1]) + " " + std::to_string(by_host[2]) +
                    " " + std::to_string(by_host[3]);
+
+    // mean delay of the earlier and later half, in event-ID order
+    if (delays.size() >= 2) {
+        const size_t half = delays.size() / 2;
+        auto mean = [&delays](size_t from, size_t to) {
+            double sum = 0.0;
+            for (size_t i = from; i < to; ++i)
+                sum += static_cast<double>(delays[i]);
+            return static_cast<int64_t>(sum / static_cast<double>(to - from));
+        };
+        summary += ", mean delay " + us(mean(0, half)) + " us over the first half and " +
+                   us(mean(half, delays.size())) + " us over the second";
+    }
     results.push_back(delivery.result(summary));
 }
 

@@ -444,7 +444,13 @@ void Host::mep(const std::vector<uint8_t>& payload, bool lost, int64_t now)
         strict_mep(payload, dropped, now);
         return;
     }
+    // A header-only MEP sent before the port took its first grant carries
+    // epoch 0 (specification, Section 7.3). The host cannot see that grant
+    // being taken, so epoch 0 is accepted until a MEP with records has come.
     mep_epoch = config.epoch;
+    if (is_header_only && !records_seen_ && payload.size() >= 24 && get16(payload.data() + 12) == 0)
+        mep_epoch = 0;
+    records_seen_ = records_seen_ || (!is_header_only && payload.size() >= 24);
     if (on_mep)
         on_mep(payload, dropped, now);
     // a host takes no sequence number from a MEP whose header is broken

@@ -154,6 +154,7 @@ private:
     bool held_ = false;
     int64_t held_until_ = 0;
     bool unicast_seen_ = false;
+    bool records_seen_ = false;  // a MEP with records has come, lost or not
     uint32_t last_ = 0xFFFFFFFFu;  // last MEP consumed or given up
     uint16_t record_epoch_ = 0;
     bool have_record_epoch_ = false;

@@ -17,6 +17,7 @@ constexpr uint32_t kLockHold      = 0x0084;  // units of 1.024 us
 constexpr uint32_t kMargin        = 0x180C;  // M, default 16
 constexpr uint32_t kMepSize       = 0x1844;  // bit 0 selects 1,472 bytes
 constexpr uint32_t kAgeLimit      = 0x1848;  // microseconds
+constexpr uint32_t kStarveTime    = 0x184C;  // microseconds, reset value 100,000
 constexpr uint32_t kHubNumber     = 0x1850;
 constexpr uint32_t kBankFree      = 0x1860;  // + 4 per bank
 constexpr uint32_t kPortIp3       = 0x2180;  // port 3 address, default 192.168.100.13

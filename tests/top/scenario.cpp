@@ -68,6 +68,8 @@ std::string read_scenario(const std::string& path, Scenario& s)
             s.profile = w[1];
         } else if (key == "load" && numeric()) {
             s.load = value;
+        } else if (key == "mu" && numeric() && value > 0.0) {
+            s.mu = value;
         } else if (key == "seed" && numeric()) {
             s.seed = static_cast<unsigned>(value);
         } else if (key == "traffic" && numeric()) {
@@ -82,6 +84,8 @@ std::string read_scenario(const std::string& path, Scenario& s)
             s.lock_hold = static_cast<unsigned>(value);
         } else if (key == "age_limit" && numeric()) {
             s.age_limit_us = static_cast<unsigned>(value);
+        } else if (key == "starve_time" && numeric() && value >= 0.0 && value < 1048576.0) {
+            s.starve_time_us = static_cast<int>(value);
         } else if (key == "window" && numeric()) {
             s.window = static_cast<unsigned>(value);
         } else if (key == "grant_delay" && numeric()) {
@@ -125,6 +129,9 @@ std::string read_scenario(const std::string& path, Scenario& s)
             return where + "cannot read '" + line + "'";
         }
     }
+
+    if (s.mu > 0.0 && s.profile != "reference")
+        return path + ": mu sets the reference profile only";
 
     bool cables = s.drift_ps >= 0.0;
     for (const int arrival : s.arrival_ps)

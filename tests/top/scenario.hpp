@@ -24,12 +24,14 @@ struct Scenario {
     bool expect_fail = false;  // a bad case, which the checks must reject
     std::string profile = "reference";
     double load = 0.8;
+    double mu = 0.0;  // above zero replaces the load bisection of the reference profile
     unsigned seed = 1;
     double traffic_us = 20.0;
     double long_traffic_us = 0.0;
     double drain_us = 400.0;
     bool mep_small = false;
     unsigned age_limit_us = 20;
+    int starve_time_us = -1;  // below zero keeps the reset value
     unsigned lock_hold = 0;  // 0 leaves the register at its default
     unsigned window = 16;
     double grant_delay_us = 1.0;
