@@ -223,6 +223,15 @@ public:
     uint64_t words_checked = 0;
     uint64_t rate_checks = 0;
 
+    // Fragment ends whose last-beat mark was checked, per port
+    struct Ends {
+        uint64_t single = 0;  // one hit
+        uint64_t odd = 0;     // odd, more than one hit
+        uint64_t even = 0;
+        uint64_t full = 0;    // 1,024 hits
+    };
+    Ends ends[2];
+
     uint64_t cycles() const { return cycles_; }
 
     // Queues the fragments of one plane and returns the event's hit count
@@ -547,18 +556,21 @@ private:
         Vtb_plane_path& t = *top_;
         struct Port {
             const char* name;
+            const char* flag;
             uint64_t valid;
             bool ready;
             uint64_t addr0;
             uint64_t addr1;
+            bool last;
             bool start;
         };
         const Port ports[2] = {
-            {"forward", field(t.forward_valid, 2 * region, 2), bit(t.forward_ready, region),
+            {"forward", "forward_last", field(t.forward_valid, 2 * region, 2), bit(t.forward_ready, region),
              field(t.forward_addr0, 17 * region, 17), field(t.forward_addr1, 17 * region, 17),
-             bit(t.forward_start, region)},
-            {"backward", field(t.read_valid, 2 * region, 2), bit(t.read_ready, region),
-             field(t.read_addr0, 17 * region, 17), field(t.read_addr1, 17 * region, 17), bit(t.read_start, region)},
+             bit(t.forward_last, region), bit(t.forward_start, region)},
+            {"backward", "read_last", field(t.read_valid, 2 * region, 2), bit(t.read_ready, region),
+             field(t.read_addr0, 17 * region, 17), field(t.read_addr1, 17 * region, 17), bit(t.read_last, region),
+             bit(t.read_start, region)},
         };
 
         for (unsigned direction = 0; direction < 2; ++direction) {
@@ -592,9 +604,18 @@ private:
                 check(got == want, "%s: region %u %s port hit %zu of %zu is %05llx, expected %05x", name, region,
                       port.name, order, size, static_cast<unsigned long long>(got), want);
             }
+
+            // the backward port ends on the fragment's first hit in tree order
+            const bool last = session.position + count == size;
+            check(port.last == last, "%s: region %u %s %u on the beat with hit %zu of %zu, expected %u", name,
+                  region, port.flag, port.last, session.position + count - 1, size, last);
+
             session.position += count;
             if (session.position == size) {
                 (direction == 0 ? fragment.forward_read : fragment.backward_read) = true;
+                Ends& end = ends[direction];
+                ++(size == 1 ? end.single : size % 2 ? end.odd : end.even);
+                end.full += size == kRegionHits;
                 session.active = false;
                 if (size >= 64) {
                     ++rate_checks;
@@ -1593,6 +1614,15 @@ int main(int argc, char** argv)
 
     check(bench.rate_checks > 0, "no read port rate was measured");
     check(bench.losses_open > 0, "next_lost was never expected high");
+    for (unsigned direction = 0; direction < 2; ++direction) {
+        const Bench::Ends& ends = bench.ends[direction];
+        check(ends.single && ends.odd && ends.even && ends.full,
+              "%s port: last-beat mark not checked on every kind of fragment end", direction ? "backward" : "forward");
+        std::printf("%s port, last-beat mark checked at %llu one-hit, %llu odd, %llu even and %llu 1,024-hit fragment ends\n",
+                    direction ? "backward" : "forward", static_cast<unsigned long long>(ends.single),
+                    static_cast<unsigned long long>(ends.odd), static_cast<unsigned long long>(ends.even),
+                    static_cast<unsigned long long>(ends.full));
+    }
     std::printf("%llu hits sent, %llu lane words checked, %llu port rates measured, %llu cycles with next_lost expected\n",
                 static_cast<unsigned long long>(bench.hits_sent), static_cast<unsigned long long>(bench.words_checked),
                 static_cast<unsigned long long>(bench.rate_checks), static_cast<unsigned long long>(bench.losses_open));

@@ -54,11 +54,13 @@ module tb_plane_path (
     output logic [3:0]        forward_ready,
     output logic [3:0][16:0]  forward_addr0,
     output logic [3:0][16:0]  forward_addr1,
+    output logic [3:0]        forward_last,
     output logic [3:0]        read_start,
     output logic [3:0][1:0]   read_valid,
     output logic [3:0]        read_ready,
     output logic [3:0][16:0]  read_addr0,
     output logic [3:0][16:0]  read_addr1,
+    output logic [3:0]        read_last,
     output logic [3:0]        read_release,
 
     // -------------------------------------------------------------------------
@@ -76,9 +78,6 @@ module tb_plane_path (
     output logic [12:0]       lane_step,
     output logic [12:0]       lane_size
 );
-
-    logic [3:0] forward_last;
-    logic [3:0] read_last;
 
     for (genvar region = 0; region < 4; region++) begin : regions
 
