@@ -1615,13 +1615,13 @@ int main(int argc, char** argv)
     check(bench.rate_checks > 0, "no read port rate was measured");
     check(bench.losses_open > 0, "next_lost was never expected high");
     for (unsigned direction = 0; direction < 2; ++direction) {
+        const char* port = direction ? "backward" : "forward";
         const Bench::Ends& ends = bench.ends[direction];
         check(ends.single && ends.odd && ends.even && ends.full,
-              "%s port: last-beat mark not checked on every kind of fragment end", direction ? "backward" : "forward");
-        std::printf("%s port, last-beat mark checked at %llu one-hit, %llu odd, %llu even and %llu 1,024-hit fragment ends\n",
-                    direction ? "backward" : "forward", static_cast<unsigned long long>(ends.single),
-                    static_cast<unsigned long long>(ends.odd), static_cast<unsigned long long>(ends.even),
-                    static_cast<unsigned long long>(ends.full));
+              "%s port: last-beat mark not checked on every kind of fragment end", port);
+        std::printf("%s port, last-beat mark checked at %llu one-hit, %llu odd, %llu even and %llu 1,024-hit ends\n",
+                    port, static_cast<unsigned long long>(ends.single), static_cast<unsigned long long>(ends.odd),
+                    static_cast<unsigned long long>(ends.even), static_cast<unsigned long long>(ends.full));
     }
     std::printf("%llu hits sent, %llu lane words checked, %llu port rates measured, %llu cycles with next_lost expected\n",
                 static_cast<unsigned long long>(bench.hits_sent), static_cast<unsigned long long>(bench.words_checked),
