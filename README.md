@@ -71,15 +71,17 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 | Decoder rate, RTL | 4.000 bits per cycle on worst-case patterns | `make unit`, link_decoder |
 | Protocol models | credit, dispatcher and replay models pass, each planted bug fails | `make model`, `runs/murphi/protocol_models_run.rst` |
 | Decoder out of context | 120.09 MHz on seed 1 (target 107), 1,017 LUTs | `runs/buffer/unflagged_hits.rst` |
-| Fragment buffer out of context | 133 to 135 MHz (107), 293 LUT slots, two DP16KD, 140 fragments | `runs/buffer/area.rst`, Section 6 |
-| Plane lane out of context | 112.47 and 113.08 MHz on seeds 1 and 2 (107), 2,467 LUTs | `runs/lane/largest_event.rst` |
+| Fragment buffer out of context | 126.79 MHz on seed 1 (107), 365 LUTs, two DP16KD, 140 fragments | `runs/tb/full_load_rate.rst`, Section 5 |
+| Plane lane out of context | 108.33 and 110.68 MHz on seeds 1 and 2 (107), 2,246 LUTs | `runs/tb/full_load_rate.rst`, Section 5 |
 | Aligner out of context | 112.16 MHz on seed 1 (107), 3,214 LUTs | `runs/timing/timing_loss_faults.rst` |
-| Packer out of context | 114.40 to 121.05 MHz on seeds 1 to 3 (107), 3,071 LUTs | `ooc_timing.sh event_packer 107` on commit 411095d |
+| Packer out of context | 111.25 to 113.08 MHz on seeds 1 to 3 (107), 3,784 LUTs, 14 DP16KD | `runs/tb/full_load_rate.rst`, Section 5 |
 | Encoder out of context | 119 to 130 MHz on seeds 1 to 3 | `runs/encoder/area.rst` |
 | Control unit and core register slave | 106.10 to 111.72 MHz clk_ctrl (83), 109.21 and 112.30 MHz clk_core (107) | `runs/control/small_faults.rst` |
 | Timing loss to local clock | about 650 ns worst case (1 us allowed) | `runs/timing/timing.rst` |
 | Unit testbenches | 11 testbenches, 13,760,539 checks pass, 23 checks in 2 listed misses | `make unit` |
-| Reference traffic at 80% load | 10 ms, all 160,185 records bit for bit | `make tb-long` on commit 820c05e, `runs/tb/long_runs.rst` |
+| Reference traffic at 80% load | 10 ms, all 160,185 records bit for bit | `make tb-long` on commit d4b39b0, `runs/tb/full_load_rate.rst` |
+| Full load for 1 ms | all 17,123 records bit for bit (`tb_full_load`, mu 0.1393, seed 24), and seeds 25 to 27 at load 1.00 | same |
+| One-hit events at 35 million a second | 300 us, all 10,500 records bit for bit, slowest 113.8 us after its crossing (bound 141 us) | `tb_one_hit_rate`, same |
 | Top-level testbench | 34 of 34 CI scenarios pass (198 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
 | Power-up from the pins | register open answered 51.6 us after power-up in Icarus, 2,175 clock model checks pass | `make powerup`, `runs/timing/simulation_models.rst` |
 | Registers loaded under a reset | 18,404 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
@@ -98,9 +100,9 @@ met clk_core at 81.22 MHz and clk_eth at 142.57 MHz but reached 119 to 122
 MHz on clk_link against 160, with no hold violation reported, and seed 1 of
 the same run also missed clk_eth at 123.11 MHz. The design is 66,811 LUTs (LUT4 plus two per CCU2C)
 against the 52,800 of the requirements and uses 167 block RAMs against
-144. The largest event takes about 470 us to reach the packer, line
-coverage is 87% against the 90% a release needs, full load for 1 ms and the
-dense profile lose or cut events, and six of the eight interface
+144. The largest event takes about 760 us to reach its host, line
+coverage is 87% against the 90% a release needs, full load lasting more than
+about 1.5 ms and the dense profile lose or cut events, and six of the eight interface
 timing budgets do not close from what is known. All are in the known issues below with their figures.
 
 ## Known issues
@@ -138,17 +140,18 @@ timing budgets do not close from what is known. All are in the known issues belo
   with the link FIFO head stage 192.79 and 197.71 MHz on clk_link against
   213 (`runs/pnr/full_place_route.rst`, Section 6).
 - **The whole design is over its LUT and block RAM budgets.** Synthesis of
-  commit a85ec4b gives 55,575 LUT4 and 5,618 CCU2C (66,811 LUTs counting two
-  per carry cell) against the 52,800 of the requirements, and 167 DP16KD
-  against 144; it packs into 75,320 of the device's 83,640 LUT slots
-  (90.1%). Every unit above its share grew with the earlier mends: the packer
-  to 3,071 LUTs (share 2,500), the plane lane to 2,467 (aligner share), the
-  aligner to 3,214 after the late-realignment flags (+723).
+  commit d4b39b0 gives 55,323 LUT4 and 5,680 CCU2C (66,683 LUTs counting two
+  per carry cell) against the 52,800 of the requirements, and 175 DP16KD
+  against 144, eight of them the packer's plane record queues; it packs into
+  75,240 of the device's 83,640 LUT slots (90.0%). Every unit above its
+  share grew with the mends: the packer to 3,784 LUTs (share 2,500) with its
+  plane record queues, the plane lane to 2,246 (aligner share), the aligner
+  to 3,214 after the late-realignment flags (+723).
 - **The largest event is slow.** The plane lane labels a plane of 4,096
-  isolated hits at about 2.75 cycles per hit and the planes are taken one
-  after another, so the 4,481-word record reaches the packer about 470 us
-  after its crossing and its first part leaves only once it is staged whole
-  (`runs/lane/largest_event.rst`). Each fragment buffer holds one 1,024-hit
+  isolated hits at about 2.75 cycles per hit (`runs/lane/largest_event.rst`),
+  and the record's first part leaves only once it is staged whole, so the
+  4,481-word record reaches its host 761.8 us after its crossing on commit
+  d4b39b0 (838.8 us on e7d4480, `runs/tb/full_load_rate.rst`, Section 3). Each fragment buffer holds one 1,024-hit
   fragment for about 300 us meanwhile, so with the default window of 4,096
   crossings the events behind it close incomplete and flagged
   (`runs/buffer/unflagged_hits.rst`); the store cases of the testbench set a
@@ -227,18 +230,37 @@ timing budgets do not close from what is known. All are in the known issues belo
   the trainer's own rule and cannot see that offset.
 - **Line coverage is 87.00%** (4,670 of 5,319 lines) over the CI scenarios
   on commit a85ec4b (`make tb-coverage`), under the 90% a release needs.
-- **Full load and the dense profile are not lossless.** On commit 820c05e
-  (`make tb-long`, `runs/tb/long_runs.rst`, Section 4) the reference traffic
-  at 80% load passed for 10 ms with all 160,185 records bit for bit, but 1 ms
-  at full load lost 267 of 17,127 events with 1,377 records differing, and
-  10 ms of the dense profile at 80% load gave 8,733 of 8,889 records short of
-  one link's hits, flagged dropped. Both follow the plane lane's rate: the
+- **Full load is carried for 1 ms but not much longer, and the dense profile
+  cuts records.** On commit 8d77cde the full-load case run for 3 ms lost its
+  first events at about 1,480 us, and 110% load at about 560 us. Each plane
+  lane passes about 800 plane events per 100 us, and its output waits for
+  the cluster list of the event in hand in about 3,300 cycles per 100 us,
+  with later events already queued behind it in about 3,000 of them. Port
+  starts ahead of the current fragment, eight work items per lane and a
+  64-event descriptor queue were measured and did not help
+  (`runs/tb/full_load_rate.rst`, Section 4). On d4b39b0, 10 ms of the dense
+  profile at 80% load gave 5,744 of 8,889 records short of one link's hits,
+  flagged dropped (8,733 on e7d4480). When the lanes fall behind, the
   decoders stall behind full fragment buffers and the link FIFOs overflow.
   A loss between fragments is now flagged in the events around it
   (`runs/tb/full_load_flags.rst`): of 1,476 short records at full load, 4
   carry no flag (505 before), because a K30.7 marker inside a fragment cannot
   be told from a code error, and 2,030 records flag a link that lost nothing
   in them. An event whose only fragments were lost has no record.
+- **Test limits of the rate cases.** The delay bound of `tb_one_hit_rate`
+  (141 us) is derived from a full 8,000-byte MEP, its frame time and the port
+  backlog, and is loose by design, so a hub taking about 33 instead of 35
+  million events a second would probably still pass. Its half means are
+  reported, not checked, and the `load` key is ignored for its profile. Under
+  `--long` the store watch's register reads go out on port 0 ahead of MEPs,
+  which added about 6 us to its worst delay. Before their first records the
+  simple hosts accept epoch 0 on a header-only MEP, so a wrong epoch 0 there
+  is not caught. The `plane_path` testbench checks the last-beat marks on
+  every beat, but the lane starts a port only after it released the previous
+  fragment, so the buffer's paths for a start that waits behind a fragment
+  and for a flush that shares a slot with the next odd fragment are never
+  exercised. `make tb-build` does not relink the testbench when only the
+  model library changes, because the library is an order-only prerequisite.
 - **Smaller weaknesses**: the MAC leaves at least 28 byte times between
   frames, about 1% of the port at 1,472-byte MEPs; the ECP5 input delay step
   (25 ps) and the PLL phase convention are assumed; the CI scenarios start
