@@ -228,8 +228,8 @@ timing budgets do not close from what is known. All are in the known issues belo
   125 taps at the assumed 25 ps step, so a window split by the wrap has its
   centre about 1.5 taps off. The eye-centre check (`tb_eye_centre`) applies
   the trainer's own rule and cannot see that offset.
-- **Line coverage is 87.00%** (4,670 of 5,319 lines) over the CI scenarios
-  on commit a85ec4b (`make tb-coverage`), under the 90% a release needs.
+- **Line coverage is 87.00%** (4,683 of 5,332 lines) over the CI scenarios
+  on commit b503f7a (`make tb-coverage`), under the 90% a release needs.
 - **Full load is carried for 1 ms but not much longer, and the dense profile
   cuts records.** On commit 8d77cde the full-load case run for 3 ms lost its
   first events at about 1,480 us, and 110% load at about 560 us. Each plane
