@@ -56,8 +56,9 @@ redone when the content of its inputs changes.
 
 Each figure names the run that made it. The pin, unit, testbench, power-up,
 reset-check, planted-bug and pack figures below were measured on commit
-a85ec4b, where `.ci/run` passed on a clean clone in 15 minutes 11 seconds,
-beside six place-and-route runs, with the listed misses below. The out-of-context and model figures come
+d1b9822, where `.ci/run` passed on a clean clone in 10 minutes 50 seconds,
+beside six place-and-route runs, with the listed misses below. Later commits
+change only documents and run records. The out-of-context and model figures come
 from the run records under `runs/`, made on the unit versions those records
 describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 
@@ -78,17 +79,17 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 | Encoder out of context | 119 to 130 MHz on seeds 1 to 3 | `runs/encoder/area.rst` |
 | Control unit and core register slave | 106.10 to 111.72 MHz clk_ctrl (83), 109.21 and 112.30 MHz clk_core (107) | `runs/control/small_faults.rst` |
 | Timing loss to local clock | about 650 ns worst case (1 us allowed) | `runs/timing/timing.rst` |
-| Unit testbenches | 11 testbenches, 13,760,539 checks pass, 23 checks in 2 listed misses | `make unit` |
+| Unit testbenches | 11 testbenches, 14,471,595 checks pass, 23 checks in 2 listed misses | `make unit` |
 | Reference traffic at 80% load | 10 ms, all 160,185 records bit for bit | `make tb-long` on commit d4b39b0, `runs/tb/full_load_rate.rst` |
 | Full load for 1 ms | all 17,123 records bit for bit (`tb_full_load`, mu 0.1393, seed 24), and seeds 25 to 27 at load 1.00 | same |
 | One-hit events at 35 million a second | 300 us, all 10,500 records bit for bit, slowest 113.8 us after its crossing (bound 141 us) | `tb_one_hit_rate`, same |
-| Top-level testbench | 34 of 34 CI scenarios pass (198 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
+| Top-level testbench | 35 of 35 CI scenarios pass (205 checks), none listed as a miss, and clean passes from random initial values | `make tb-ci`, `runs/tb/ci_scenarios.rst` |
 | Power-up from the pins | register open answered 51.6 us after power-up in Icarus, 2,175 clock model checks pass | `make powerup`, `runs/timing/simulation_models.rst` |
-| Registers loaded under a reset | 18,404 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
-| Documents | 41 of 41 parse without a warning | `make doc-check` |
+| Registers loaded under a reset | 18,680 register bits of the crossings, MAC, packer credit and dispatch units and hub_core judged, none failed | `make reset-check`, `runs/common/reset_loads.rst` |
+| Documents | 42 of 42 parse without a warning | `make doc-check` |
 | Planted bugs | 6 of 6 caught | `make mutants`, `doc/verification.rst` |
-| Fit on the device | 75,320 of 83,640 LUT slots (90.1%), 51,191 flip-flops, 167 of 208 DP16KD | `make pack` |
-| CI time | 15 minutes 11 seconds on a clean clone, beside six place-and-route runs (7 minutes 41 seconds on commit ac6504e on an idle machine) | `.ci/run` |
+| Fit on the device | 75,240 of 83,640 LUT slots (90.0%), 51,219 flip-flops, 175 of 208 DP16KD | `make pack` |
+| CI time | 10 minutes 50 seconds on a clean clone, beside six place-and-route runs (7 minutes 41 seconds on commit ac6504e on an idle machine) | `.ci/run` |
 
 ### Open
 
@@ -210,8 +211,8 @@ timing budgets do not close from what is known. All are in the known issues belo
   the testbench expects it inside the event) and the timing input testbench
   one; both are listed misses.
 - **The reset-load check judges** the crossings, the MAC, the packer's
-  credit and dispatch units and hub_core; 6,846 register bits of 20 other
-  modules loaded under a reset are only counted. It cannot see two instances
+  credit and dispatch units and hub_core; 6,310 register bits of 20 other
+  modules loaded under a reset are only counted (commit d1b9822). It cannot see two instances
   that sample one reset in different flip-flops.
 - **The clk_core switch relies on three unproven device behaviours** (no LUT
   glitch on an unused input, skew under 0.8 ns between the gate register and
