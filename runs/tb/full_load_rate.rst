@@ -94,8 +94,13 @@ started up to two fragments ahead, so that the next fragment streams as soon
 as the current one ends (events per 100 us up 2 to 3%, but 3,426 missing at
 3 ms and 1,935 at 110%); the same with eight work items per lane instead of
 four (3,833 and 2,633 missing); and a descriptor queue of 64 events instead
-of 16 on top (the same figures). Shortening the walk's own latency was not
-tried. The dense profile at 80% load still cuts records (5,744 of 8,889 short
+of 16 on top (the same figures). A fourth change shortened the walk by two
+cycles, with the first bitmap read issued in the cycle after the event's last
+bitmap word is written and the mask loaded straight from the aux RAM when the
+word queue is empty. It passed the plane_path testbench, both rate cases bit
+for bit and 115.37 and 116.69 MHz out of context, and the lanes passed about
+2% more events, but the overload copies lost more whole events (3,444 at 3
+ms, 1,947 at 110%), mostly closed incomplete, so it was not taken either. The dense profile at 80% load still cuts records (5,744 of 8,889 short
 over 10 ms on d4b39b0, 8,733 on e7d4480).
 
 5 Out of Context

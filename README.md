@@ -237,8 +237,9 @@ timing budgets do not close from what is known. All are in the known issues belo
   lane passes about 800 plane events per 100 us, and its output waits for
   the cluster list of the event in hand in about 3,300 cycles per 100 us,
   with later events already queued behind it in about 3,000 of them. Port
-  starts ahead of the current fragment, eight work items per lane and a
-  64-event descriptor queue were measured and did not help
+  starts ahead of the current fragment, eight work items per lane, a
+  64-event descriptor queue and a walk two cycles shorter were measured and
+  did not help
   (`runs/tb/full_load_rate.rst`, Section 4). On d4b39b0, 10 ms of the dense
   profile at 80% load gave 5,744 of 8,889 records short of one link's hits,
   flagged dropped (8,733 on e7d4480). When the lanes fall behind, the
