@@ -566,3 +566,37 @@ mended RTL.
    3     235,142       8,269 s
    4     29,816        8,549 s
    ====  ============  =================
+
+12 Run 11, the Full-Load Rate Mends
+===================================
+
+Run 11 places commit 8d77cde, whose RTL and constraints equal those of
+d4b39b0 and later commits: the packer's plane record queues and the
+fragment buffer's last-beat marks (``runs/tb/full_load_rate.rst``). It packs
+into 75,240 of 83,640 LUT slots (90.0%), 51,219 flip-flops and 175 of 208
+DP16KD. ``make pnr-seeds`` placed seeds 1 to 4 with router1, as committed,
+each in about 21 minutes. ``placement_run11_seed4.png`` shows the cells per
+tile of seed 4.
+
+.. table:: Run 11 placement estimates
+
+   ========  ========  ==========  ==========  ==========  ==========
+   Clock     Required  Seed 1      Seed 2      Seed 3      Seed 4
+   ========  ========  ==========  ==========  ==========  ==========
+   clk_core  80 MHz    60.77 MHz   57.23 MHz   61.57 MHz   45.20 MHz
+   clk_link  160 MHz   101.56 MHz  93.88 MHz   111.38 MHz  84.53 MHz
+   clk_eth   125 MHz   87.51 MHz   86.21 MHz   91.08 MHz   75.27 MHz
+   ========  ========  ==========  ==========  ==========  ==========
+
+Three other ways to a routed layout were tried beside it, outside the make
+targets.
+
+* The analytic placer (``--placer heap``) on the netlist of commit d61f817,
+  seeds 1 and 2, stopped in legalisation: ``Unable to find legal placement
+  for cell 'core_registers.read_data_TRELLIS_FF_Q_29'``, as in runs 1 to 3.
+* Synthesis with ``-abc9`` (RTL of d61f817) and with ``-noabc9`` (RTL of
+  8d77cde) gave the same LUT4 and CCU2C counts as the committed ``synth_ecp5
+  -nowidelut`` of the same RTL (56,132 and 55,323 LUT4), and synthesis of
+  8d77cde without ``-nowidelut`` gave 55,655 LUT4 and 5,249 PFUMX, so no
+  synthesis setting lowered the fill.
+* router2 with ``--router2-alt-weights`` on seeds 2 and 4, placed as above.

@@ -94,32 +94,40 @@ describe. The whole-design placements are in `runs/pnr/full_place_route.rst`.
 ### Open
 
 The design does not yet meet every clock on the full device. The current
-RTL (run 10, commit be71482, equal in RTL to a85ec4b) has been placed on four
-seeds, but no seed finished routing before this README was written (see the
-known issues). The last routed placement, run 7 (commit a7bf67f, seed 2),
+RTL (run 11, commit 8d77cde, equal in RTL to this commit) has been placed on
+four seeds, but no seed finished routing before this README was written, and
+neither did the runs of commits be71482 (run 10) and 37a3f0e (run 9), so
+none of the mends since a7bf67f is in a routed layout (see the known
+issues). The last routed placement, run 7 (commit a7bf67f, seed 2),
 met clk_core at 81.22 MHz and clk_eth at 142.57 MHz but reached 119 to 122
 MHz on clk_link against 160, with no hold violation reported, and seed 1 of
-the same run also missed clk_eth at 123.11 MHz. The design is 66,811 LUTs (LUT4 plus two per CCU2C)
-against the 52,800 of the requirements and uses 167 block RAMs against
-144. The largest event takes about 760 us to reach its host, line
+the same run also missed clk_eth at 123.11 MHz. The design is 66,683 LUTs
+(LUT4 plus two per CCU2C) against the 52,800 of the requirements and uses
+175 block RAMs against 144. The largest event takes about 760 us to reach its host, line
 coverage is 87% against the 90% a release needs, full load lasting more than
-about 1.5 ms and the dense profile lose or cut events, and six of the eight interface
-timing budgets do not close from what is known. All are in the known issues below with their figures.
+about 1.5 ms and the dense profile lose or cut events, and six of the eight
+interface timing budgets do not close from what is known. All are in the
+known issues below with their figures.
 
 ## Known issues
 
-- **The current RTL has no routed placement.** Run 10 (commit be71482,
-  whose RTL equals that of a85ec4b) packs into 90.1% of the LUT slots and
-  was placed on seeds 1 to 4 in about 20 minutes, with clk_link estimated at
-  83.65 to 106.95 MHz after placement, against 72.72 to 105.55 MHz for the
-  same seeds of run 9 (commit 37a3f0e) and 70.80 to 83.22 MHz in run 7
-  (`runs/pnr/full_place_route.rst`, Sections 10 and 11). After about 140
-  minutes of routing, when this README was written, its seeds still had
-  29,816 (seed 4) to 235,142 (seed 3) arcs left, with seeds 2 and 4
-  gaining little, all four seeds of run 9 had been stopped with 65,797 to
-  138,450 arcs left after about two hours, and router2 on seeds 1 and 2 did
-  not converge. Neither the clocks nor hold of the current RTL are known,
-  and the release rule is not met.
+- **The current RTL has no routed placement.** Run 11 (commit 8d77cde,
+  whose RTL equals that of every later commit) packs into 90.0% of the LUT
+  slots and was placed on seeds 1 to 4 in about 21 minutes, with clk_link
+  estimated at 84.53 to 111.38 MHz, clk_core at 45.20 to 61.57 MHz and
+  clk_eth at 75.27 to 91.08 MHz after placement
+  (`runs/pnr/full_place_route.rst`, Section 12). After about 100 minutes of
+  routing, when this README was written, its seeds still had 58,963 (seed 4)
+  to 228,354 (seed 1) arcs left and were gaining a few hundred arcs in ten
+  minutes. router2 with its alternate weights on seeds 2 and 4 had 28,046
+  and 20,837 overused wires after 17 and 18 iterations and was falling by
+  about 150 to 400 per iteration. The analytic placer stops in legalisation
+  on a register-slave flip-flop, and no synthesis setting tried lowered the
+  fill. Runs 9 (37a3f0e) and 10 (be71482) did not finish routing either.
+  Neither the clocks nor hold of the current RTL are known, and the release
+  rule is not met. The cause is the fill: run 7 at 88% routed two seeds of
+  four, and none of runs 8 to 11, at 89.5 to 90.1%, finished. Lowering the
+  LUT count toward the budget is the fix, and it is not made yet.
 - **The whole design misses clk_link on the device.** Run 7 (commit
   a7bf67f, seed 2, static placer) met every clock but clk_link: clk_core
   81.22 MHz (80 required), clk_eth 142.57 MHz (125), clk_link 122.09 MHz
