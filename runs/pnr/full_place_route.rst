@@ -600,3 +600,28 @@ targets.
   8d77cde without ``-nowidelut`` gave 55,655 LUT4 and 5,249 PFUMX, so no
   synthesis setting lowered the fill.
 * router2 with ``--router2-alt-weights`` on seeds 2 and 4, placed as above.
+
+Neither router finished. router1 on the four committed seeds was still
+routing about 175 minutes after placement, when this record was written,
+and had gained little in the last hour. router2 with the alternate weights
+did not diverge as in run 10, but its overused wires fell by only a few
+hundred in the last twenty iterations. The last progress of each run is
+listed below.
+
+.. table:: Run 11 routing state when recorded
+
+   ========  =========  =======================================  ===============
+   Router    Seed       Left                                     Router time
+   ========  =========  =======================================  ===============
+   router1   1          157,826 arcs                             10,412 s
+   router1   2          204,103 arcs                             10,361 s
+   router1   3          144,503 arcs                             10,100 s
+   router1   4          43,291 arcs (41,673 an hour earlier)     10,094 s
+   router2   2          24,872 overused wires, iteration 44      least 24,567
+   router2   4          16,791 overused wires, iteration 67      least 16,738
+   ========  =========  =======================================  ===============
+
+Run 11 has no routed figure and no hold report, and no ECO was made. Every
+run at 89.5% of the LUT slots or more has now stopped short of a routed
+layout with either router, so the fill must come down before the mends since
+run 7 can be signed off.

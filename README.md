@@ -116,12 +116,12 @@ known issues below with their figures.
   slots and was placed on seeds 1 to 4 in about 21 minutes, with clk_link
   estimated at 84.53 to 111.38 MHz, clk_core at 45.20 to 61.57 MHz and
   clk_eth at 75.27 to 91.08 MHz after placement
-  (`runs/pnr/full_place_route.rst`, Section 12). After about 100 minutes of
-  routing, when this README was written, its seeds still had 58,963 (seed 4)
-  to 228,354 (seed 1) arcs left and were gaining a few hundred arcs in ten
-  minutes. router2 with its alternate weights on seeds 2 and 4 had 28,046
-  and 20,837 overused wires after 17 and 18 iterations and was falling by
-  about 150 to 400 per iteration. The analytic placer stops in legalisation
+  (`runs/pnr/full_place_route.rst`, Section 12). After about 175 minutes of
+  routing, when this README was written, its seeds still had 43,291 (seed 4)
+  to 204,103 (seed 2) arcs left, seed 4 with 41,673 an hour before. router2
+  with its alternate weights on seeds 2 and 4 still had 24,872 and 16,791
+  overused wires after 44 and 67 iterations, and fell by only a few hundred
+  in the last twenty. The analytic placer stops in legalisation
   on a register-slave flip-flop, and no synthesis setting tried lowered the
   fill. Runs 9 (37a3f0e) and 10 (be71482) did not finish routing either.
   Neither the clocks nor hold of the current RTL are known, and the release
